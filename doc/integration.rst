@@ -32,8 +32,9 @@ netlist, link the top, and read each partition's SPEF against its instance path.
 Slice ports
 -----------
 
-The visibility link, APB, resets, ``scan_en``, ``test_mode`` and the top's own scan chains (26 to 28) enter the west
-edge, and the drain leaves the east edge. ``clk`` enters the north edge near the middle (about x = 364 um). The
+APB, the resets, ``scan_en``, ``test_mode`` and the top's own scan chains (26 to 28) enter the west edge, and the
+drain leaves the east edge. The visibility link enters the north edge above the dispatcher, between x = 108 and
+158 um. ``clk`` enters the north edge near the middle (about x = 364 um). The
 partitions' scan chains have their ports on the north edge above their partition: chains 0 to 19 over ``u_lane0`` to
 ``u_lane3``, five each, and chains 20 to 25 over ``u_merge``. The slice's port timing is:
 
@@ -107,7 +108,8 @@ Scan
 
 The slice has 29 chains, numbered as in the interface page under Slice ports: five in each lane, six in the merge, two
 in the top's ``clk`` domain and one in its ``pclk`` domain. The planned chain lengths are 600 to 720 flops, with the
-``pclk`` chain about 150. In ``shift`` mode both clocks run at 100 MHz with ``scan_en`` and ``test_mode`` at 1.
+``pclk`` chain about 150. In ``shift`` mode both clocks run at 100 MHz with ``scan_en`` and ``test_mode`` at 1, and
+``rst_n`` and ``presetn`` are held high.
 All flops but those inside the reset synchronizers and two-flop synchronizers are on chains. The clock gates that
 synthesis inserts take ``scan_en`` on their test input.
 
@@ -115,7 +117,9 @@ Power hookup
 ------------
 
 The slice is powered through its M8 (horizontal) and M9 (vertical) mesh, with one net each for ``VDD`` and ``VSS``.
-We assume the chip's bumps sit in a 50 um array for each rail over the slice. Of the 3% static IR limit per rail, the
+We assume the chip's bumps sit in a 50 um array for each rail over the slice, with rows at y = 25, 75 and 125 um for
+both rails and the ``VSS`` columns 25 um east of the ``VDD`` columns (``VDD`` at x = 12.5 um plus multiples of 50). The
+slice's IR figures hold for that map only. Of the 3% static IR limit per rail, the
 slice takes 2.4% from the bumps to its stack sites, and each partition takes 0.6% from those sites down to its cells.
 The partitions' supply pins are their straps: M5 in the lanes, M5 and M6 in the merge. The SRAMs are counted at
 2.5 mW each for the 12 ``fakeram_256x64`` in the partitions and 6 mW each for the 4 ``fakeram7_256x256`` in the top.

@@ -284,7 +284,9 @@ As built, the slice is 710 um wide, because the lane came out 85.6 um and the me
 channel also separates the top region from ``u_lane0``. The top's own logic stands in the band north of the plane
 store, about 163 x 49 um. Global placement is fenced to that band, which keeps the dispatcher's lane choice compact
 (a fence over the whole west end let it wrap round an SRAM and lose 277 ps). The partitions' scan chains have their
-ports on the north edge above their partition, and the top's own chains on the west edge.
+ports on the north edge above their partition, and the top's own chains on the west edge. The visibility link
+enters the north edge just west of ``u_lane0``, above the dispatcher, because the head word feeds the lane choice in
+the next cycle. From the west edge its wires alone took about 150 ps of that cycle.
 
 Partition widths
 ~~~~~~~~~~~~~~~~
@@ -375,7 +377,8 @@ M6 is most crowded over ``u_lane3``, where three flush buses pass (``flush0`` to
 bus (20). The lane is 129.6 um tall, which is 2,025 M6 tracks at the 0.064 um pitch. The M8 power straps take tracks
 too, because a via stack from M8 down to the lane's M5 straps lands under each M8 strap that crosses a lane strap of
 the same net. With straps of each net at most 20 um apart there are seven per net over the lane, fourteen in all, and
-each strap (1.5 um wide, see Power plan) blocks about 27 M6 tracks with its via spacing, which is about 380 tracks.
+each strap blocks at most the 27 M6 tracks under a 1.5 um strap with its via spacing, which is about 380 tracks
+(the stacks as built are two cuts high, see Power plan, and block fewer).
 M6 over ``u_lane3`` is then (935 + 380) / 2,025 = 65% used. Over ``u_lane0``, where only the visibility, fill and
 tile buses pass, it is about 30%. The slice's global route must confirm the figure for ``u_lane3``.
 
@@ -417,8 +420,16 @@ Power plan
 
 Power enters the slice from the chip's bumps, which we take as a 50 um array for each rail over the slice. The
 slice's M8 (horizontal) and M9 (vertical) mesh spreads it, and stacked vias carry it down to the partitions' straps:
-M5 in the lanes, M5 and M6 in the merge. Over the partitions the M8 straps are 1.5 um wide, and the straps of each
-net are at most 20 um apart.
+M5 in the lanes, M5 and M6 in the merge. The M8 straps are 1.9 um wide, and the straps of each net are 20 um apart,
+so that the via stacks stay few on M6. M9 carries no signals, so its straps are dense: 1.8 um wide with the two nets
+alternating every 2.8 um. The deck allows no strap wider than 2 um. Each stack is two cuts high and two wide, which
+keeps the M6 and M7 landing pads within their width limits and the V6 cuts 45 nm apart.
+
+We take both rails' bumps in rows at 25, 75 and 125 um, with the ``VSS`` columns offset 25 um along the strip, so that
+each rail has 42 bumps over the slice. A bump feeds its rail as one point on the nearest M9 strap. With the first grid
+(1.6 um straps every 25 um for each net on both M8 and M9, and ``VSS`` rows at 50 and 100 um), the drop was 30 to
+50 mV across the whole slice, mostly spreading from each point, 7.7% on ``VSS`` at 219 mW. As a sheet, the mesh then
+had about 5 ohm/sq each way; the dense M9 brings it to about 1.3 ohm/sq along the strip's height.
 
 The static IR limit of 3% per rail is shared between the levels, because their drops add:
 

@@ -372,6 +372,12 @@ set stream [open $reports/cts_tree.rpt w]
 puts -nonewline $stream $tree
 close $stream
 
+# Repeaters in every channel
+# The visibility and fill buses reach each lane's west pins over the lanes, which take no cells. With the
+# placement's 200 um rule one repeater in the channel west of u_lane1 drove three lanes' pins, and the routed
+# wire showed 1,168 ps of slew at u_lane3. One lane pitch (97.6 um) between repeaters puts one in each channel.
+repair_design -max_wire_length 90 -slew_margin 20 -cap_margin 20
+
 # Timing repair
 # The hold margin covers the few ps that a lane loses in flat timing of the slice.
 repair_timing -setup -repair_tns 100 -setup_margin 0

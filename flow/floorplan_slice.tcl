@@ -114,8 +114,13 @@ puts "floorplan: $fenced cells fenced west of x = $top_region um and north of y 
 set band_low [expr {$south + $store_height + $halo}]
 set band_high [expr {$height - $margin}]
 set_io_pin_constraint -region left:$band_low-$band_high \
-  -pin_names [get_ports {vis_* apb_* pclk presetn rst_n scan_en scan_in[26] scan_in[27] scan_in[28] scan_out[26] scan_out[27]
+  -pin_names [get_ports {apb_* pclk presetn rst_n scan_en scan_in[26] scan_in[27] scan_in[28] scan_out[26] scan_out[27]
     scan_out[28] test_mode}]
+
+# The visibility link enters the north edge above the dispatcher. The head word feeds the lane choice in the
+# cycle after it is captured, and from the west edge its wires alone took 150 ps of that cycle (-98.8 ps at
+# placement), while the port side has half a period to spare.
+set_io_pin_constraint -region top:[expr {$top_region - 55}]-[expr {$top_region - 5}] -pin_names [get_ports {vis_*}]
 set_io_pin_constraint -region right:* -pin_names [get_ports {drain_*}]
 
 # Scan ports of the partitions' chains

@@ -12,12 +12,19 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 2.7
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 20.0 -offset 5.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 25.0 -offset 12.5 -extend_to_boundary
+# The M5 straps start 1.35 um in, so that the last pair stands over 1 um clear of the drain pins on the east
+# edge. At an offset of 2.7 a VSS strap ran along the edge, and its rail vias shorted 49 drain pins.
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.35
+# M8 and M9 are as wide as the deck allows (2 um). The M8 straps keep their centres, and with them the stack
+# sites on the partitions. M9 carries no signals, so its straps are dense: with 1.6 um straps every 25 um, the
+# spreading from each bump point alone dropped 30 to 50 mV.
+add_pdn_stripe -grid core -layer M8 -width 1.9 -spacing 1.3 -pitch 20.0 -offset 5.0
+add_pdn_stripe -grid core -layer M9 -width 1.8 -spacing 1.0 -pitch 5.6 -offset 1.4 -extend_to_boundary
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M5 M8}
+# Full via arrays under the M8 straps broke the M6 maximum width and the V6 spacing, so each stack is two
+# cuts high, as over the lanes.
+add_pdn_connect -grid core -layers {M5 M8} -max_rows 2 -max_columns 2
 # The default V8 arrays break the deck's spacing.
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 

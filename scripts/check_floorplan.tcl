@@ -14,6 +14,7 @@ set min_halo 1.0
 set min_pin_strip 10.0
 
 # Pins by interface side, and the orientations of each macro master
+# A rule's pattern is read with lindex, which takes one level of backslashes, so literal brackets are doubled.
 array set pin_sides {
   grd_lane {
     {clk west} {rst_n west} {vin_* west} {fill_* west} {scan_* west} {flush_* east}
@@ -22,8 +23,8 @@ array set pin_sides {
     {clk west} {rst_n west} {flush* west} {tile_* west} {scan_* west} {drain_* east}
   }
   grd_slice {
-    {vis_* west} {apb_* west} {pclk west} {presetn west} {rst_n west}
-    {scan_*\[?\] north} {scan_*\[1?\] north} {scan_*\[2[0-5]\] north} {scan_* west} {test_mode west}
+    {vis_* north} {apb_* west} {pclk west} {presetn west} {rst_n west}
+    {scan_*\\[?\\] north} {scan_*\\[1?\\] north} {scan_*\\[2\[0-5\]\\] north} {scan_* west} {test_mode west}
     {drain_* east} {clk north}
   }
 }

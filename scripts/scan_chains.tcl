@@ -215,12 +215,14 @@ foreach bterm [$block getBTerms] {
   dict set directions $name [$bterm getIoType]
 }
 
+# Ports: scan enable and test mode on, resets held inactive as the shift constraints assume, other inputs low
 set connections {}
 foreach name [lsort [dict keys $widths]] {
   set width [dict get $widths $name]
   switch -glob -- $name {
     clk - pclk { set value clock }
     scan_en - test_mode { set value 1'b1 }
+    rst_n - presetn { set value 1'b1 }
     scan_in { set value scan_in }
     scan_out { set value scan_out }
     default {
