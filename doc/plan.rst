@@ -286,7 +286,10 @@ store, about 163 x 49 um. Global placement is fenced to that band, which keeps t
 (a fence over the whole west end let it wrap round an SRAM and lose 277 ps). The partitions' scan chains have their
 ports on the north edge above their partition, and the top's own chains on the west edge. The visibility link
 enters the north edge just west of ``u_lane0``, above the dispatcher, because the head word feeds the lane choice in
-the next cycle. From the west edge its wires alone took about 150 ps of that cycle.
+the next cycle. From the west edge its wires alone took about 150 ps of that cycle. The two registers that take the
+merge's buffer-free outputs are fixed in the north strip over the channel between ``u_lane1`` and ``u_lane2``, midway
+between the merge and the dispatcher. The merge drives those outputs about 520 ps after the clock edge (from its
+timing view), so 400 um of wire in the same cycle missed by 154 ps at global route; midway, each cycle carries half.
 
 Partition widths
 ~~~~~~~~~~~~~~~~

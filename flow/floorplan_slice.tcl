@@ -86,6 +86,29 @@ foreach name [instances_of fakeram7_256x256] column $store_columns orientation {
 # Keep-out around the SRAMs
 set halo 1.08
 
+# The registers that take the merge's buffer-free outputs; synthesis names the valid one after the
+# dispatcher's output that it drives.
+proc buffer_free_register {inst} {
+  set name [$inst getName]
+  return [expr {[string match {u_dispatch.tile_free_which*} $name] || [string match {tile_drained*} $name]}]
+}
+
+# The gates that drive those registers' data pins (the synchronous reset) go with them, outside the fence and
+# fixed beside them, since global placement diverged with one free cell outside the fence.
+set unfenced {}
+foreach inst [$block getInsts] {
+  if {![buffer_free_register $inst]} {
+    continue
+  }
+  lappend unfenced $inst
+  set net [[$inst findITerm D] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && ![[[$iterm getInst] getMaster] isBlock]} {
+      lappend unfenced [$iterm getInst]
+    }
+  }
+}
+
 # Fence for the top's own logic
 # The top's logic belongs north of the plane store at the west end. Left free, the placer spread the
 # dispatcher along the lanes after their pins (-631 ps at placement). Fenced over the whole west end, it
@@ -101,7 +124,7 @@ odb::dbBox_create $fence 0 [expr {round($fence_south * $dbu)}] [expr {round($top
 set fenced_cells [odb::dbGroup_create $fence top_logic]
 set fenced 0
 foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
+  if {![[$inst getMaster] isBlock] && $inst ni $unfenced} {
     $fenced_cells addInst $inst
     incr fenced
   }
@@ -147,6 +170,52 @@ place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -min_distance 2 -min_distance
 # Taps and keep-outs
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
   -halo_width_x $halo -halo_width_y $halo
+
+# Buffer-free registers
+# The merge's buffer-free outputs leave it 520 ps after the clock edge and cross 400 um to the dispatcher, which
+# missed by 154 ps at global route with the registers fenced beside the dispatcher. The two registers that take
+# them stand in the north strip over the channel between u_lane1 and u_lane2, midway, so that each cycle carries
+# half the distance. The gates that drive their data pins stand beside them.
+set midway [expr {([lindex $lane_columns 1] + $lane_width + [lindex $lane_columns 2]) / 2}]
+set row ""
+foreach candidate [$block getRows] {
+  set box [$candidate getBBox]
+  if {[$box xMin] < $midway * $dbu && [$box xMax] > $midway * $dbu &&
+      ($row eq "" || [$box yMin] > [[$row getBBox] yMin])} {
+    set row $candidate
+  }
+}
+set site_width [[$row getSite] getWidth]
+set origin [[$row getBBox] xMin]
+set y [[$row getBBox] yMin]
+set x [expr {$origin + $site_width * round(($midway * $dbu - $origin) / $site_width)}]
+set row_cells {}
+foreach other [$block getInsts] {
+  set box [$other getBBox]
+  if {[$box yMin] <= $y && [$box yMax] > $y} {
+    lappend row_cells $box
+  }
+}
+foreach inst $unfenced {
+  set width [[$inst getMaster] getWidth]
+  set moved 1
+  while {$moved} {
+    set moved 0
+    foreach box $row_cells {
+      if {[$box xMax] > $x && [$box xMin] < $x + $width} {
+        set x [expr {$origin + $site_width * (([$box xMax] - $origin + $site_width - 1) / $site_width)}]
+        set moved 1
+      }
+    }
+  }
+  $inst setOrient [$row getOrient]
+  $inst setLocation $x $y
+  $inst setPlacementStatus FIRM
+  puts "floorplan: [$inst getName] fixed at x = [expr {double($x) / $dbu}] um"
+  lappend row_cells [$inst getBBox]
+  # Repair may size the registers up in place, so they stand 4 um apart.
+  set x [expr {$x + $width + $site_width * round(4.0 * $dbu / $site_width)}]
+}
 
 source $::env(FLOW_DIR)/pdn_slice.tcl
 
