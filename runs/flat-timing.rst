@@ -34,4 +34,13 @@ must be derived again from these figures before the partitions are closed agains
 
 Flat timing and sign-off's timing of the slice, which reads the partitions' views, disagree: sign-off gives -81.2 ps
 on ``fill_data`` into ``u_lane3`` and the slice flow -72.5 ps on ``tile_free``, where flat timing gives +222.4 and
-+133.1 ps on those segments. The cause was not found in this pass.
++133.1 ps on those segments.
+
+Cause, found after this run: the figures above are wrong. A net that crosses a partition pin is one net in the flat
+netlist, and OpenSTA keeps its first annotation and skips later ones without a message (OpenSTA issue 116,
+"hierarchical top level macro-to-macro spef annotation issue"). The script read the slice's SPEF last, so every
+top-level wire into a partition pin lost its parasitics. Timed again by hand in two sessions on the same files, the
+path from ``fill_data[77]`` into ``u_lane3`` reads +280.3 ps with the slice's SPEF last and -272.1 ps with it first,
+and the view-based timing of the slice on the same SPEF gives -81.2 ps. The script now reads the slice's SPEF
+first, which keeps the top-level wires and drops only the short stub inside each partition from its pin to its
+input buffer. The segment slacks and port-budget figures of this record are therefore optimistic and are not used.

@@ -45,7 +45,10 @@ if {[catch {link_design grd_slice} message]} {
 }
 
 set lanes {u_lane0 u_lane1 u_lane2 u_lane3}
-set instances [dict create grd_lane $lanes grd_merge u_merge grd_slice {}]
+# The slice's parasitics go first. A net that crosses a partition pin is one net here, and OpenSTA keeps the
+# first annotation of it and skips later ones without a message (OpenSTA issue 116). Read last, the slice's
+# SPEF lost its wires into the partitions, and the fill bus into u_lane3 read +280 ps against -272 ps.
+set instances [dict create grd_slice {} grd_lane $lanes grd_merge u_merge]
 foreach instance [concat $lanes u_merge] {
   if {[get_cells -quiet $instance/*] eq ""} {
     fail "$instance has no netlist of its own"
