@@ -49,8 +49,14 @@ set_output_delay {*}$apb -min 0 $apb_outputs
 # Both resets are held inactive while the chains shift, as in the scan shift simulation. With the
 # synchronizers bypassed they would otherwise reach the logic directly, and rst_n would reach the APB bridge
 # under the crossing bound below (-232 ps setup and -118 ps removal at SS as input delays).
+# The tester still drives them in the port budget of the interface, so they keep their input delays; the
+# constant then leaves no path from them to time.
 set_case_analysis 1 [get_ports rst_n]
 set_case_analysis 1 [get_ports presetn]
+set_input_delay {*}$main -max 300 [get_ports rst_n]
+set_input_delay {*}$main -min 0 [get_ports rst_n]
+set_input_delay {*}$apb -max 300 [get_ports presetn]
+set_input_delay {*}$apb -min 0 [get_ports presetn]
 
 # Chains 0 to 27 shift on clk and chain 28 on pclk.
 for {set chain 0} {$chain < 29} {incr chain} {

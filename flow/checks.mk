@@ -1,5 +1,6 @@
 # Own checks beside sign-off: scan shift, SLVT share and flat timing. Each stage variable names the database
 # or netlist that a check reads, so that a check can run on an earlier stage while the layouts are built.
+# Each check depends on what it reads, so that make builds it first from a clean checkout.
 
 .PHONY: own-checks scan-shift scan-shift-lane scan-shift-merge scan-shift-slice slvt-share flat-timing \
   scan-shift-bad slvt-share-bad flat-timing-bad
@@ -14,11 +15,11 @@ SCAN_STAGE ?= final
 scan_database = build/$(1)/$(SCAN_STAGE).odb
 
 scan-shift: scan-shift-slice
-scan-shift-lane:
+scan-shift-lane: $(call scan_database,grd_lane)
 	scripts/scan_shift.sh grd_lane $(call scan_database,grd_lane)
-scan-shift-merge:
+scan-shift-merge: $(call scan_database,grd_merge)
 	scripts/scan_shift.sh grd_merge $(call scan_database,grd_merge)
-scan-shift-slice: scan-shift-lane scan-shift-merge
+scan-shift-slice: scan-shift-lane scan-shift-merge $(call scan_database,grd_slice)
 	scripts/scan_shift.sh grd_slice $(call scan_database,grd_slice)
 
 # A floorplan database has scan flops whose SI still loops to their own output, so the trace must fail.
@@ -30,7 +31,7 @@ scan-shift-bad:
 SLVT_STAGE ?= final
 slvt_source = $(if $(filter synth,$(SLVT_STAGE)),build/$(1)/synth.v,build/$(1)/$(SLVT_STAGE).odb)
 
-slvt-share:
+slvt-share: $(foreach level,$(LEVELS),$(call slvt_source,$(level)))
 	SOURCES="$(foreach level,$(LEVELS),$(level)=$(call slvt_source,$(level)))" \
 	  openroad -exit -no_init -no_splash scripts/slvt_share.tcl
 
@@ -46,7 +47,7 @@ FLAT_MODES := func shift
 FLAT_NETLISTS = $(foreach level,$(LEVELS),build/$(level)/$(FLAT_STAGE).v)
 FLAT_SPEF = $(if $(filter final,$(FLAT_STAGE)),$(foreach level,$(LEVELS),SPEF_$(level)=build/$(level)/final.spef))
 
-flat-timing:
+flat-timing: $(FLAT_NETLISTS) $(foreach level,$(LEVELS),$(if $(filter final,$(FLAT_STAGE)),build/$(level)/final.spef))
 	mkdir -p $(CHECKS_DIR)/flat
 	status=0; \
 	for corner in $(FLAT_CORNERS); do \

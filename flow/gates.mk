@@ -5,7 +5,7 @@ GATES_STAGE ?= final
 
 .PHONY: own-tests-gates own-tests-gates-bad
 
-own-tests-gates:
+own-tests-gates: $(foreach level,$(LEVELS),build/$(level)/$(GATES_STAGE).v)
 	sh tests/run_gates.sh $(GATES_STAGE)
 
 # Both checks must fail on a missing netlist and on a lane output tied unknown.
