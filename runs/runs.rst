@@ -31,6 +31,12 @@ slice-route         9f83713     grd_slice    route, final  -81.2      -0.27     
 signoff-first       75d5a2b     grd_lane     sign-off      +36.2      0           +8.1       n/a       0      6,522
 signoff-first       75d5a2b     grd_merge    sign-off      +16.7      0           +8.6       n/a       0      9,922
 signoff-first       9f83713     grd_slice    sign-off      -81.2      -0.28       +1.0       n/a       120    74,962
+clean-rebuild       4b7756b     grd_lane     placement     +110.0     0           +40.1      0         n/a    6,109
+clean-rebuild       4b7756b     grd_lane     ECO, final    +36.2      0           +8.1       0         0      6,522
+clean-rebuild       4b7756b     grd_merge    placement     -45.1      -0.31       +38.1      0         n/a    9,436
+clean-rebuild       4b7756b     grd_merge    ECO, final    +16.7      0           +8.6       0         0      9,922
+clean-rebuild       4b7756b     grd_slice    placement     +16.8      0           +28.8      n/a       n/a    74,743
+clean-rebuild       4b7756b     grd_slice    route, final  -101.5     -0.54       -7.1       12,418    0      75,440
 ==================  ==========  ===========  ============  =========  ==========  =========  ========  =====  ==========
 
 The slice's figures of the placement run are not meaningful: its partitions were timed from views written before their
@@ -38,5 +44,5 @@ clock trees existed (see the placement record). The slice's placement lines of s
 clocks, which count each partition's insertion delay against the paths that leave it. Its overflow is that of global
 route with the first pass's settings, which went on past it. Records of the runs that decided something: first-synthesis.rst,
 placement.rst, function-checks.rst, lane-route.rst, merge-route.rst, lane-signoff.rst, lane-rerun.rst,
-slice-trial.rst, slice-route.rst, signoff-first.rst and rtl-freeze.rst. The route lines are after extraction. The
+slice-trial.rst, slice-route.rst, signoff-first.rst, rtl-freeze.rst and clean-rebuild.rst. The route lines are after extraction. The
 slice-trial lines rest on trial views of the partitions and are estimates.
