@@ -147,8 +147,9 @@ Own checks
   lane counted four times (SLVT_SHARE PASS).
 - Four-state reset simulation on the final gate netlists: GATES RESET_X PASS.
 - Latency on the final gate netlists: it reached its 1,800 s time-out with the sign-off run and the ECO trial beside
-  it, and so failed (GATES LATENCY FAIL). A second run had not finished when this record was written. The figures of
-  the earlier layouts (3 and 1 cycles) stand for those layouts only.
+  it, and so failed (GATES LATENCY FAIL). A second run, ``make own-tests-gates`` with the DRC and the ECO trial
+  beside it, reached the same time-out (22:28 to 22:58), so load alone may not be the cause; it prints nothing after
+  its power-up line. The figures of the earlier layouts (3 and 1 cycles) stand for those layouts only.
 - Flat timing: FLAT_TIMING FAIL in all four sessions. At SS in func the flush bus of ``u_lane0`` misses setup by
   120.1 ps (sign-off through the views gives -101.5 ps on the same path), ``tile_close`` by 82.5 ps, the fill bus into
   ``u_lane3`` by 50.6 ps and the flush bus of ``u_lane1`` by 30.1 ps. Every segment meets hold at FF, worst the returns

@@ -63,8 +63,8 @@ Open:
   channel between `u_lane1` and `u_lane2`; static IR drop of 3.76% (VDD) and 2.46% (VSS) against 2.4%; DRC not yet
   judged on this layout (17,125 markers on the earlier one). A trial of the ECO stage on this layout reached -34.3 ps
   after repair, before its routing, which had not finished.
-- The latency simulation on the clean-rebuild gate netlists reached its 30-minute time-out under load (listed as
-  `gates-latency`).
+- The latency simulation on the clean-rebuild gate netlists reached its 30-minute time-out in both of its runs, with
+  other runs beside it; the cause is not found (listed as `gates-latency`).
 - Flat timing across the hierarchy (`make flat-timing`, FLAT_TIMING FAIL in all four sessions): at SS in func the
   flush bus of `u_lane0` misses setup by 120.1 ps, the fill bus into `u_lane3` by 50.6 ps, the flush bus of
   `u_lane1` by 30.1 ps and the merge's `tile_close` by 82.5 ps, while every segment meets hold at FF, and the partitions' port budgets no longer match the built slice. In the shift mode the
