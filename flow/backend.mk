@@ -2,7 +2,7 @@
 
 .PHONY: cts route eco finish views backend layout-final-pictures
 
-OPENROAD ?= openroad -exit -no_init -no_splash -threads $(THREADS)
+OPENROAD ?= openroad -exit -no_init -no_splash -threads $(call layout_threads,$*)
 TIMED = /usr/bin/time -f '%e s, %M kB' -o
 VIEW_LEVELS := grd_lane grd_merge
 VIEW_CORNERS := slow typical fast
@@ -92,7 +92,7 @@ build/%/final.def build/%/final.gds build/%/final.v build/%/final.spef: build/%/
 # Global route and congestion map from the clock tree database, for judging a floorplan before detailed routing
 build/%/congestion.png: build/%/cts.odb flow/global_route_map.tcl
 	$(call backend_env,$*) $(ROUTE_ENV_$*) IMAGE=build/$*/congestion_full.png xvfb-run -a openroad -no_init \
-	  -no_splash -no_settings -threads $(THREADS) -gui -log build/$*/global_route_map.log flow/global_route_map.tcl \
+	  -no_splash -no_settings -threads $(call layout_threads,$*) -gui -log build/$*/global_route_map.log flow/global_route_map.tcl \
 	  > /dev/null 2>&1
 	@cat build/$*/reports/global_map.summary
 	convert build/$*/congestion_full.png -resize 700x -colors 32 $@
@@ -100,7 +100,7 @@ build/%/congestion.png: build/%/cts.odb flow/global_route_map.tcl
 # The same from the placed database, with ideal clocks, for judging a floorplan before the clock tree
 build/%/congestion_place.png: build/%/place.odb flow/global_route_map.tcl
 	$(call backend_env,$*) $(ROUTE_ENV_$*) MAP_DB=build/$*/place.odb IMAGE=build/$*/congestion_place_full.png \
-	  xvfb-run -a openroad -no_init -no_splash -no_settings -threads $(THREADS) -gui \
+	  xvfb-run -a openroad -no_init -no_splash -no_settings -threads $(call layout_threads,$*) -gui \
 	  -log build/$*/global_route_place_map.log flow/global_route_map.tcl > /dev/null 2>&1
 	@cat build/$*/reports/global_map.summary
 	convert build/$*/congestion_place_full.png -resize 700x -colors 32 $@

@@ -3,6 +3,12 @@
 # Runs
 THREADS ?= 4
 export THREADS
+# Each level's layout runs at a pinned thread count, since the detailed router's result depends on it: the
+# partitions at 4, the slice at 8. THREADS sets the tests, the checks and the sign-off command.
+LAYOUT_THREADS_grd_lane := 4
+LAYOUT_THREADS_grd_merge := 4
+LAYOUT_THREADS_grd_slice := 8
+layout_threads = $(or $(LAYOUT_THREADS_$(1)),$(THREADS))
 
 # Yosys's ABC hangs with the default temporary folder on this machine.
 export TMPDIR := /tmp

@@ -511,7 +511,32 @@ close $stream
 # The visibility and fill buses reach each lane's west pins over the lanes, which take no cells. With the
 # placement's 200 um rule one repeater in the channel west of u_lane1 drove three lanes' pins, and the routed
 # wire showed 1,168 ps of slew at u_lane3. One lane pitch (97.6 um) between repeaters puts one in each channel.
-repair_design -max_wire_length 90 -slew_margin 20 -cap_margin 20
+# The slew margin covers the routed wire's excess over the placement estimate in the top region: the plane
+# store's read data reached 330 ps at a register in the strip-rebuild layout, where the estimate gave 247.
+repair_design -max_wire_length 90 -slew_margin 30 -cap_margin 20
+
+# Repeaters of the lane crossings
+# The global router takes some crossings round through the north strip, up and down a channel on M3, when M6
+# over the lane is full in their row. One such segment measured 4.7 kOhm and 41.5 fF extracted in the
+# strip-rebuild layout, where the placement estimate saw 90 um of straight wire and 82 ps, and its BUFx6f gave
+# 345 ps at the next repeater. A BUFx12f halves the driver's share, so every buffer that drives a net spanning
+# more than 60 um is one.
+set upsized 0
+foreach inst [$block getInsts] {
+  if {![regexp {^BUFx([0-9]+)f?_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] -> drive flavor] || $drive >= 12} {
+    continue
+  }
+  set net [[$inst findITerm Y] getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set box [$net getTermBBox]
+  if {[$box xMax] - [$box xMin] + [$box yMax] - [$box yMin] > 60 * $dbu} {
+    replace_cell [$inst getName] BUFx12f_ASAP7_75t_$flavor
+    incr upsized
+  }
+}
+puts "cts: $upsized buffers on nets over 60 um made BUFx12f"
 
 # Timing repair
 # The hold margin covers the few ps that a lane loses in flat timing of the slice.

@@ -2,7 +2,7 @@
 
 .PHONY: floorplan place layout-pictures ci-place-lane ci-floorplan-check floorplan-check
 
-OPENROAD := openroad -exit -no_init -no_splash -threads $(THREADS)
+OPENROAD = openroad -exit -no_init -no_splash -threads $(call layout_threads,$*)
 PARTITIONS := grd_lane grd_merge
 
 # Floorplan
