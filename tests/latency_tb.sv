@@ -175,10 +175,13 @@ module latency_tb;
   int flush_worst = 0;
   int flush_count = 0;
 
+  // Rows count from the cycles in which each side is out of reset. The stations have no reset and start at
+  // random values, which reach the merge's input while its rst_n is low. The merge registers rst_n beside its
+  // inputs and takes no row captured in reset, so a row it takes is one seen here with its rst_n high.
   always @(negedge clk) begin
-    if (dut.u_lane0.flush_valid)
+    if (dut.u_lane0.flush_valid && dut.u_lane0.rst_n === 1'b1)
       flush_q.push_back(cycle);
-    if (dut.u_merge.flush0_valid) begin
+    if (dut.u_merge.flush0_valid && dut.u_merge.rst_n === 1'b1) begin
       int latency;
       if (flush_q.size() == 0) begin
         $display("LATENCY ERROR merge saw a lane 0 row that u_lane0 never sent");
@@ -235,6 +238,10 @@ module latency_tb;
       repeat (200) @(posedge clk);
     end
 
+    if (flush_q.size() != 0) begin
+      $display("LATENCY ERROR %0d rows that u_lane0 sent never reached the merge", flush_q.size());
+      errors++;
+    end
     failed = errors != 0;
     $display("FIGURE vis_to_lane3_cycles %0d (bound %0d, %0d words)", vis_worst, bound_vis, vis_count);
     $display("FIGURE lane0_flush_to_merge_cycles %0d (bound %0d, %0d rows)", flush_worst, bound_flush,
