@@ -539,9 +539,11 @@ foreach inst [$block getInsts] {
 puts "cts: $upsized buffers on nets over 60 um made BUFx12f"
 
 # Timing repair
-# The hold margin covers the few ps that a lane loses in flat timing of the slice.
+# The hold margin covers what a lane loses in flat timing of the slice. At 10 ps, flat timing of the
+# strip-rebuild layouts found the flush bus of u_lane2 into its split station 1.4 ps short at FF, where the
+# slice's own timing through the lane's view met hold, so the margin is 20 ps.
 repair_timing -setup -repair_tns 100 -setup_margin 0
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin 20
 
 # Detailed placement
 detailed_placement
