@@ -175,16 +175,24 @@ module latency_tb;
   int flush_worst = 0;
   int flush_count = 0;
 
-  // Rows count from the cycles in which each side is out of reset. The stations have no reset and start at
-  // random values, which reach the merge's input while its rst_n is low. The merge registers rst_n beside its
-  // inputs and takes no row captured in reset, so a row it takes is one seen here with its rst_n high.
+  // Rows count on each side from the first cycle in which its rst_n is high after having been low. The
+  // stations have no reset and start at random values, which reach the merge's input while its rst_n is low,
+  // and the reset synchronizers start at random values too, so before a side's reset first arrives its rst_n
+  // may read high. The merge registers rst_n beside its inputs and takes no row captured in reset, and the reset
+  // clears whatever it took before.
+  bit lane0_reset_seen = 1'b0;
+  bit merge_reset_seen = 1'b0;
   always @(negedge clk) begin
-    if (dut.u_lane0.flush_valid && dut.u_lane0.rst_n === 1'b1)
+    if (dut.u_lane0.rst_n === 1'b0)
+      lane0_reset_seen = 1'b1;
+    if (dut.u_merge.rst_n === 1'b0)
+      merge_reset_seen = 1'b1;
+    if (dut.u_lane0.flush_valid && lane0_reset_seen && dut.u_lane0.rst_n === 1'b1)
       flush_q.push_back(cycle);
-    if (dut.u_merge.flush0_valid && dut.u_merge.rst_n === 1'b1) begin
+    if (dut.u_merge.flush0_valid && merge_reset_seen && dut.u_merge.rst_n === 1'b1) begin
       int latency;
       if (flush_q.size() == 0) begin
-        $display("LATENCY ERROR merge saw a lane 0 row that u_lane0 never sent");
+        $display("LATENCY ERROR merge saw a lane 0 row that u_lane0 never sent, in cycle %0d (%s)", cycle, phase);
         errors++;
       end else begin
         latency = int'(cycle + 1 - flush_q.pop_front());
