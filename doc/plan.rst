@@ -242,7 +242,11 @@ Path                                                Bound  Plan    Stages
 ==================================================  =====  ======  ==============================================
 
 Both are in cycles of ``clk`` and hold without contention. The flush path spends its two spare cycles on the flush
-stations (see Flush stations). Both latencies are measured by ``tests/latency_tb.sv``.
+stations (see Flush stations). Both latencies are measured by ``tests/latency_tb.sv``. On the gate netlists every
+flop starts at a random value, the reset synchronizers too, so the flush check counts rows on each side only from
+the first cycle in which that side's ``rst_n`` is high after having been low: before its reset first arrives, the
+merge may read ``rst_n`` high and take a station's power-up value, which the reset then clears. The check also fails
+when a row that ``u_lane0`` sent never reaches the merge.
 
 Clocks and resets
 -----------------
