@@ -29,16 +29,18 @@ add_pdn_connect -grid core -layers {M2 M5}
 # Full via arrays under the M8 straps broke the M6 maximum width and the V6 spacing, so each stack is two
 # cuts high, as over the lanes. pdngen sets the cuts of a 2 x 2 array 34 nm apart and the deck wants 45 on V6
 # (2,517 V6.S.1-2-3 markers at sign-off of the strip-rebuild layout), so the cuts stand at a 78 nm pitch. A
-# 0.12 um M5 strap then takes one column: each stack has two cuts on every via layer, 46 nm apart.
-add_pdn_connect -grid core -layers {M5 M8} -max_rows 2 -max_columns 2 -cut_pitch {0.078 0.078}
+# 0.12 um M5 strap then takes one column. With two rows each stack had half its V5 and V6 cuts, about 14 ohm
+# against 9, and sign-off read 2.57% of drop on VDD at u_lane3 (limit 2.4%; 2.32% at u_merge before). Three rows
+# give about 9 ohm again, in a stack 0.19 um high on M6.
+add_pdn_connect -grid core -layers {M5 M8} -max_rows 3 -max_columns 2 -cut_pitch {0.078 0.078}
 # The default V8 arrays break the deck's spacing.
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # Lanes: their M5 straps are the pins, reached by stacks where the M8 straps cross them.
 # Full via arrays under the 1.6 um straps closed 3.2 um of every 20 um of M6 over the lanes, where the
-# flush buses run, so each stack is two cuts high.
+# flush buses run, so each stack is three cuts high, as in the core grid.
 define_pdn_grid -name lanes -macro -cells grd_lane -voltage_domains CORE
-add_pdn_connect -grid lanes -layers {M5 M8} -max_rows 2 -max_columns 2 -cut_pitch {0.078 0.078}
+add_pdn_connect -grid lanes -layers {M5 M8} -max_rows 3 -max_columns 2 -cut_pitch {0.078 0.078}
 
 # Merge: its M6 pins run parallel to M8, so short M7 straps over it carry the stacks.
 define_pdn_grid -name merge -macro -cells grd_merge -voltage_domains CORE
