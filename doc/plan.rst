@@ -571,8 +571,11 @@ strap of their net and 9 mV in M8. The same model gives 16.0 mV (2.28%) on ``VDD
 with the added straps. Sign-off measured 16.2 mV (2.32%) on ``VDD`` and 14.3 mV (2.04%) on ``VSS`` on the layout
 of the strip-rebuild run, within the slice's 2.4% (maps ``runs/slice_ir_vdd_strip.png`` and
 ``runs/slice_ir_vss_strip.png``). These figures rest on the SRAMs' typical-only Liberty and are estimates. M9 carries no signals, so its straps are dense: 1.8 um wide with the two nets
-alternating every 2.8 um. The deck allows no strap wider than 2 um. Each stack is two cuts high and two wide, which
-keeps the M6 and M7 landing pads within their width limits and the V6 cuts 45 nm apart.
+alternating every 2.8 um. The deck allows no strap wider than 2 um. Each stack from the M5 straps to M8 is one cut
+wide and three cuts high, at a 78 nm cut pitch, so that the cuts on V5, V6 and V7 stand 46 nm apart (the deck wants
+45 on V6) and the M6 and M7 landing pads stay within their width limits. pdngen's default 2 x 2 arrays set the cuts
+34 nm apart, which gave 2,517 V6 spacing markers at sign-off of the strip-rebuild layout; two rows at the wider pitch
+halved the V5 and V6 cuts and gave 2.57% of drop on ``VDD`` at ``u_lane3`` (stack-pitch record).
 
 We take both rails' bumps in rows at 25, 75 and 125 um, with the ``VSS`` columns offset 25 um along the strip, so that
 each rail has 42 bumps over the slice. A bump feeds its rail as one point on the nearest M9 strap. With the first grid

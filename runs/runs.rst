@@ -56,6 +56,11 @@ strip-rebuild       d51dd4e     grd_slice    global route  -64.9      -0.14     
 strip-rebuild       5260454     grd_slice    global route  +15.4      0           +10.1      0         n/a    75,575
 strip-rebuild       5260454     grd_slice    route, final  +35.2      0           +7.2       0         2      75,587
 strip-rebuild       7db98b8     grd_slice    sign-off      +44.7      0           +7.2       n/a       2,517  75,587
+stack-pitch         b7d3c29     grd_slice    placement     +47.1      0           +28.8      n/a       n/a    75,120
+stack-pitch         b7d3c29     grd_slice    clock tree    +9.5       0           +18.1      n/a       n/a    75,735
+stack-pitch         b7d3c29     grd_slice    global route  +15.7      0           +10.1      0         n/a    75,749
+stack-pitch         b7d3c29     grd_slice    route, final  +33.8      0           +12.0      0         4      75,760
+stack-pitch         b7d3c29     grd_slice    sign-off      +38.3      0           +12.0      n/a       0      75,760
 ==================  ==========  ===========  ============  =========  ==========  =========  ========  =====  ==========
 
 The slice's figures of the placement run are not meaningful: its partitions were timed from views written before their
@@ -64,9 +69,10 @@ clocks, which count each partition's insertion delay against the paths that leav
 route with the first pass's settings, which went on past it. Records of the runs that decided something: first-synthesis.rst,
 placement.rst, function-checks.rst, lane-route.rst, merge-route.rst, lane-signoff.rst, lane-rerun.rst,
 slice-trial.rst, slice-route.rst, signoff-first.rst, rtl-freeze.rst, clean-rebuild.rst, flush-stations.rst,
-lane-clock.rst, strip-trial.rst and strip-rebuild.rst. The flush-stations placement overflow is the placement stage's own estimate, and its global-route
+lane-clock.rst, strip-trial.rst, strip-rebuild.rst, stack-pitch.rst and release-1.0.rst. The flush-stations placement overflow is the placement stage's own estimate, and its global-route
 line is after repair, with the overflow of the route stage's global route; its final line skips the ECO stage. The route lines are after extraction. The
 slice-trial lines rest on trial views of the partitions and are estimates. The strip-trial line rests on the
 partitions' placement-stage abstracts and gives overflow and area only. The strip-rebuild slice lines at d51dd4e are its
 first attempt, stopped in its ECO stage, and those at 5260454 its second; their global-route lines are after
-repair. The DRC column of a sign-off line counts the deck's judged markers.
+repair. The DRC column of a sign-off line counts the deck's judged markers. The stack-pitch lines are its two-row layout, built
+on the strip-rebuild partitions; its sign-off ran without --record.
