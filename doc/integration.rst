@@ -116,9 +116,9 @@ half select, 8 ps of setup and 30 ps of skew, 197 ps in all, well inside the lan
 the stations (210 ps in and 170 ps out for most groups) left every port group of both partitions between 258 and
 553 ps of slack at SS on the clean-rebuild layouts. Flat timing must confirm the estimates in this table, with the
 worst figure of each group over the four placements; a budget that does not hold is a listed miss. The tables
-below are generated from flat timing by ``make bus-tables`` on the final layouts of the strip-rebuild run. Every
-bus segment meets setup there, but 15 groups take more outside than their budget, by up to 370 ps on the merge's
-``flush0_`` inputs. The derivation's terms (95 ps of launch, 0.6 ps/um of repeated M6, 40 um of drops and 30 ps of
+below are generated from flat timing by ``make bus-tables`` on the final layouts of the release-1.0 run. Every
+bus segment meets setup and hold there, but 25 budget lines at SS in func take more outside than their budget, by up
+to 377 ps on the merge's ``flush0_`` inputs. The derivation's terms (95 ps of launch, 0.6 ps/um of repeated M6, 40 um of drops and 30 ps of
 skew) fall short of the built segments, and which of them is off has not yet been read from the paths. These are
 listed misses, not budgets to edit.
 

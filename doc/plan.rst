@@ -543,8 +543,10 @@ partitions as logic, and times each segment through the partition pins that it c
 placements. ``make bus-tables`` turns its tables into the one below. A net that crosses a partition pin is one net
 there, and OpenSTA keeps only the slice's parasitics of it, so the stub from the pin to the first cell inside the
 partition is left out, and only the pins on it load the net. The table holds the final layouts of the
-strip-rebuild run with their extracted parasitics. Every segment meets setup at SS with at least 145 ps to spare,
-and one misses hold at FF by 1.4 ps, the flush bus of ``u_lane2`` into its split station.
+release-1.0 run with their extracted parasitics. Every segment meets setup at SS with at least 90 ps to spare (the
+flush of ``u_lane0`` into the merge) and hold at FF with at least 0.3 ps (the flush of ``u_lane0`` into its join
+station). On the strip-rebuild layouts one segment missed hold by 1.4 ps, before the slice's hold margin rose to
+20 ps.
 
 .. include:: bus_segments.rst
 

@@ -61,6 +61,15 @@ stack-pitch         b7d3c29     grd_slice    clock tree    +9.5       0         
 stack-pitch         b7d3c29     grd_slice    global route  +15.7      0           +10.1      0         n/a    75,749
 stack-pitch         b7d3c29     grd_slice    route, final  +33.8      0           +12.0      0         4      75,760
 stack-pitch         b7d3c29     grd_slice    sign-off      +38.3      0           +12.0      n/a       0      75,760
+release-1.0         da4a0c6     grd_lane     ECO, final    +24.8      0           +6.6       0         0      6,565
+release-1.0         da4a0c6     grd_lane     sign-off      +24.8      0           +6.6       n/a       0      6,565
+release-1.0         da4a0c6     grd_merge    ECO, final    +25.6      0           +3.0       0         0      9,907
+release-1.0         da4a0c6     grd_merge    sign-off      +25.6      0           +3.0       n/a       0      9,907
+release-1.0         da4a0c6     grd_slice    placement     +47.1      0           +28.8      n/a       n/a    75,120
+release-1.0         da4a0c6     grd_slice    clock tree    +9.5       0           +18.1      n/a       n/a    75,735
+release-1.0         da4a0c6     grd_slice    global route  +15.7      0           +11.5      0         n/a    75,745
+release-1.0         da4a0c6     grd_slice    route, final  +31.1      0           +13.1      0         2      75,753
+release-1.0         da4a0c6     grd_slice    sign-off      +39.6      0           +12.8      n/a       0      75,753
 ==================  ==========  ===========  ============  =========  ==========  =========  ========  =====  ==========
 
 The slice's figures of the placement run are not meaningful: its partitions were timed from views written before their

@@ -48,10 +48,19 @@ final                                  +33.8 / 0 / +12.0
 The route stage took 46 minutes and the ECO stage 65, most of it in the router's last passes on the markers below.
 Top cells without fill and taps: 15,748 (14,359 in the strip-rebuild layout).
 
-Sign-off (``signoff run signoff/grd_slice.toml -j 6 --out ...``), read up to its IR and routing checks:
+Sign-off (``signoff run signoff/grd_slice.toml -j 6 --out ...``, with the pending rows of ``b7d3c29``), 14:46 to
+15:32::
+
+    SIGNOFF FAIL grd_slice (not signed off): 25 passed; failed: ir, drc, record; open: routing, electrical
+
+- **DRC**: no judged marker on the deck's 202 windows; the check failed only on the V6 row still standing in the
+  pending list ("nothing fails under the pending row grd_slice:drc:*: remove the row").
+- **Record**: the top's cell area, 2,285.2 um2, lies over 2% from the strip-rebuild figure in ``runs/signoff.csv``
+  (2,112.9), from the larger repeaters and the added hold buffers; the run was made without ``--record``.
 
 - **IR fails**: 18.0 mV, 2.57% on ``VDD`` at ``u_lane3`` (529.6, 64.8 um) against 2.4%; ``VSS`` passes. With one
-  column, each stack had half its V5 and V6 cuts: about 14 ohm against 9. This led to the three-row stacks below.
+  column, each stack had half its V5 and V6 cuts: about 14 ohm against 9. This led to the three-row stacks below. Map of the top's
+  terminals: ``slice_ir_vdd_tworow.png``.
 - **Electrical**: 3 slew pins over 320 ps (worst ``wire3337/A``, 449.1 ps at SS), on a net that a BUFx16f from
   the route stage's repair drives over 276 um of M7 and 87 um of M6: a crossing taken round vertically. 251 nets of
   the top have more than 100 um of vertical wire beside more than 60 um of horizontal wire, which is the crossings'
@@ -77,4 +86,7 @@ Three cuts high (``b97695c``)
 -----------------------------
 
 Three rows at the 78 nm pitch give each stack three cuts on V5, V6 and V7, about 9 ohm again, in a stack 0.19 um
-high on M6 (0.11 um before).
+high on M6 (0.11 um before). Its layout, built beside the release run: placement +31.2 / 0 / +28.8 ps, clock tree
++11.8 / 0 / +17.9 ps (440 buffers made BUFx12f), global route without overflow at 0.0 and +14.1 / 0 / +11.2 ps
+after repair, 5 violations after the route stage. Its ECO stage had not ended when this record was written, so
+this layout has no final figure and no sign-off, and the IR drop with three-cut stacks is not measured.

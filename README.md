@@ -8,32 +8,33 @@ the lane partition `grd_lane`, hardened once and placed four times, the merge pa
 top `grd_slice`, with 28 SRAMs in all. The flush buses of the three western lanes cross the lanes east of them in two
 halves, through a split and a join station in the channels.
 
-![The slice with its M6 (blue) and M7 (pink) wires over the four lanes and in the channels](runs/slice_routing_strip.png)
+![The slice with its M6 (blue) and M7 (pink) wires over the four lanes and in the channels](runs/slice_routing_release.png)
 
 ## Targets and results
 
-The partitions are signed off; the slice is not yet. Figures come from the runs named beside them, whose records
-are in `runs/` (`runs/runs.rst` has the table). Unless a line says otherwise they are from the strip-rebuild run:
-every level built from an empty build folder at commits `39ecd11` to `5260454`, with the partitions' sign-off at
-`3eb7740`. Older figures name their run. Power and IR rest on the SRAMs' typical-only Liberty and are estimates.
+**Release 1.0 is commit `da4a0c6`.** One whole `make -j3 THREADS=4 signoff` from a clean checkout with an empty
+build folder (release-1.0 record) gave **SIGNOFF PASS for `grd_lane` and `grd_merge`**, and **the slice `grd_slice`
+is not signed off**: its whole sign-off run gave SIGNOFF FAIL on IR drop (2.57% on `VDD` against 2.4%) and on a pending row left standing for the V6 markers that the release's grid no longer has, and stays open on 2 slew pins and 2 routing markers. The figures below come from that run unless a line names another; its records
+and the others are in `runs/` (`runs/runs.rst` has the table). The README's figures were compared with the release
+run's and corrected where they differed. Power and IR rest on the SRAMs' typical-only Liberty and are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS, 0.909 ns, 27 ps uncertainty, 5% OCV | slack >= 0 | lane +24.8 ps, merge +25.6 ps, slice +44.7 ps by sign-off (first pass -101.5 ps) | strip-rebuild |
-| Hold at FF, 8 ps uncertainty | slack >= 0 | lane +6.6 ps, merge +3.0 ps, slice +7.2 ps by sign-off (first pass -7.1 ps) | strip-rebuild |
-| Placement timing within 5% of the period | WNS >= -45 ps | lane +8.0, merge -45.1 (within 5% of 909 ps, 0.1 ps past the rounded bar), slice +51.1 ps (ideal clocks) | strip-rebuild |
-| Slice global route without overflow | 0 at the flow's adjustment | 0 at no further adjustment (1,393 at 0.1 on the same floorplan) | strip-rebuild |
+| Setup at SS, 0.909 ns, 27 ps uncertainty, 5% OCV | slack >= 0 | lane +24.8 ps, merge +25.6 ps, slice +39.6 ps by sign-off | release-1.0 |
+| Hold at FF, 8 ps uncertainty | slack >= 0 | lane +6.6 ps, merge +3.0 ps, slice +12.8 ps by sign-off | release-1.0 |
+| Placement timing within 5% of the period | WNS >= -45 ps | lane +8.0, merge -45.1 (within 5% of 909 ps, 0.1 ps past the rounded bar), slice +47.1 ps (ideal clocks) | release-1.0 |
+| Slice global route without overflow | 0 at the flow's adjustment | 0 at no further adjustment | release-1.0 |
 | Throughput, runs of four, no misses | >= 110.9 per 1,000 cycles | 125.0 (bench workload); 115.9 at 40 visibilities a subtile, the smallest that meets it (107.9 at 36) | sign-off bench, `tb/run_subtiles.sh` |
-| Visibility port to `u_lane3` input register | <= 4 cycles | 3 on RTL; 3 on the strip-rebuild gate netlists, in a run that failed on another line (below) | own tests `latency_tb`, `run_gates.sh` |
-| `u_lane0` flush output to merge input | <= 3 cycles | 3 on RTL; 3 on the strip-rebuild gate netlists, same run | same |
-| No control output unknown after reset | none | none on RTL and on the strip-rebuild gate netlists | own tests `reset_x_tb`, `run_gates.sh` |
-| SLVT share | <= 35% of cells | lane 7.9%, merge 9.5%, top 8.6%, whole slice 8.3% (final layouts) | `make slvt-share` |
-| Starting utilization | lane 54%, merge 52% | 54.0%, 52.0% at the floorplan; 59.6% and 56.5% final (sign-off) | strip-rebuild |
-| Static IR drop | 0.6% per partition, 2.4% slice | lane 0.49%, merge 0.32% by sign-off, fed at the stack sites; slice 2.32% (VDD) and 2.04% (VSS) by sign-off, at the assumed bump map | strip-rebuild |
-| Mutants caught (all / control) | 85% / 70% | lane 96.7 / 100 by the partition's sign-off, 100 / 100 with the buffer-round check of `5c05fb4`; merge 96.7 / 100; slice 100 / 100 | strip-rebuild |
-| Coverage of lines and branches | 90% | lane and merge 100% / 100%; slice 100% / 99.4% | strip-rebuild |
-| Scan shift through every chain | all chains | lane 5 and merge 6 alone, and at the slice all 29 chains from its ports, on the final databases | `make scan-shift`, strip-rebuild |
-| Sign-off (`signoff run`) | SIGNOFF PASS at every level | **grd_lane SIGNOFF PASS, grd_merge SIGNOFF PASS**; grd_slice SIGNOFF FAIL on DRC alone (2,517 V6-spacing markers in the grid's via arrays in the top region), open on its 7 slew pins and 2 routing markers, 26 checks passed | strip-rebuild |
+| Visibility port to `u_lane3` input register | <= 4 cycles | 3 on RTL; 3 on the release's gate netlists | own tests `latency_tb`, `run_gates.sh` |
+| `u_lane0` flush output to merge input | <= 3 cycles | 3 on RTL; 3 over 312 rows on the release's gate netlists | same |
+| No control output unknown after reset | none | none on RTL; none on the release's gate netlists | own tests `reset_x_tb`, `run_gates.sh` |
+| SLVT share | <= 35% of cells | lane 7.9%, merge 9.5%, top 8.0%, whole slice 8.2% with the lane counted four times (final layouts) | release-1.0 |
+| Starting utilization | lane 54%, merge 52% | 54.0%, 52.0% at the floorplan; 59.6% and 56.5% final (sign-off) | release-1.0 |
+| Static IR drop | 0.6% per partition, 2.4% slice | lane 0.49%, merge 0.32% by sign-off, fed at the stack sites; slice **2.57% on VDD at `u_lane3` (fails)** by sign-off at the assumed bump map; the three-cut stacks on main are not yet measured | release-1.0, stack-pitch |
+| Mutants caught (all / control) | 85% / 70% | lane 100 / 100, merge 96.7 / 100, slice 100 / 100 | release-1.0 |
+| Coverage of lines and branches | 90% | lane and merge 100% / 100%; slice 100% / 99.4% | release-1.0 |
+| Scan shift through every chain | all chains | lane 5 and merge 6 alone, and at the slice all 29 chains from its ports, on the final databases | release-1.0 |
+| Sign-off (`signoff run`) | SIGNOFF PASS at every level | **grd_lane SIGNOFF PASS, grd_merge SIGNOFF PASS**; grd_slice **SIGNOFF FAIL**: IR 2.57% on `VDD`, and the DRC check failed only on the stale pending row of the V6 markers (the deck found none); open on 2 slew pins and 2 routing markers; 24 checks passed | release-1.0 |
 
 Cells against the requirements' estimates, without fill and taps:
 
@@ -41,36 +42,39 @@ Cells against the requirements' estimates, without fill and taps:
 |---|---|---|---|
 | lane, each | 23,000 | 18,576 | 23,999 |
 | merge | 19,000 | 21,594 | 28,503 |
-| top's own | 11,000 | 7,866 | 14,359 |
-| slice | 122,000 | 103,764 | 138,858 |
+| top's own | 11,000 | 7,866 | 15,728 |
+| slice | 122,000 | 103,764 | 140,227 |
 
 The locked cell limits are twice these estimates on purpose, because synthesis settings alone move the count by
-half. CI took 1,462 s on the last landing, against an aim of 20 minutes; `.ci/run` in a fresh clone with an empty
+half. CI took 1,095 s on the last landing, against an aim of 20 minutes; `.ci/run` in a fresh clone with an empty
 `HOME` gave "ci: 10 passed, 0 failed" in 1,099 s at 4 threads on this machine, at `d3d1ce3`.
 
 ## Status
 
-The partitions are signed off: `grd_lane` and `grd_merge` each gave SIGNOFF PASS in a whole run on layouts that
-`make` rebuilt from committed files with the port budgets of `39ecd11` (strip-rebuild record). The slice is not
-signed off. Its layout of this run meets setup and hold in the flow's extracted timing (+35.2 and +7.2 ps), every
-bus segment meets setup at SS in flat timing across both levels (worst +145.4 ps), and its global route has no
-overflow. Its whole sign-off run (`-j 8 --record`) gave SIGNOFF FAIL on DRC alone: 2,517 markers of the V6 spacing
-rule in the grid's via arrays in the top region. Every other check passed (setup +44.7 ps, hold +7.2 ps, clocks, IR
-at 2.32% and 2.04%, LVS, function checks among them) or is open on its two pending rows (7 slew pins, 2 routing
-markers).
+The figures above are as of commit `da4a0c6` (release 1.0). Main is ahead of it by the slice's three-cut grid
+stacks (`b97695c`) and the records; a layout with those stacks was still in its ECO stage when these figures were written and has no sign-off figure, so main's slice grid is not yet checked by sign-off.
 
-The slice's misses of the first full pass had three causes, each fixed where it started:
+The partitions are signed off: `grd_lane` and `grd_merge` each gave SIGNOFF PASS in the release run, on layouts
+that `make` rebuilt from the committed files, figure for figure the same as the strip-rebuild run's.
 
-- The long buses took part of their supply on M2 and M4 in the 4.9 um strip north of the partitions. The strip's
-  rows are now cut over the partitions and M2 and M4 are obstructed there, so the buses stay on M6 and M7 and
-  their repeaters stand in the channels (strip-trial record).
-- The 15 inverters behind each split station's header and valid registers belonged to no station in the
-  floorplan's search and stood in the top's fence 300 um away. They now go with the split station, which took the
-  worst global-route path from -64.9 to +15.4 ps (strip-rebuild record).
-- The read from the plane store's SRAMs into the APB response register is now registered in the plane store, one
-  cycle later (RTL change after the freeze, with bench, coverage and mutants passing again).
+The slice is not signed off. In the release run its layout meets setup and hold in the flow's extracted timing
+(+31.1 and +13.1 ps) and by sign-off (+39.6 ps and +12.8 ps), its global route has no overflow, every bus
+segment meets setup and hold in flat timing across both levels (worst +90.2 and +0.3 ps), and scan shift, SLVT share,
+four-state reset and both latencies on its gate netlists pass. Its sign-off gave SIGNOFF FAIL (24 passed; failed: ir, drc; open: routing, electrical). IR fails with 18.0 mV, 2.57% on `VDD` at `u_lane3`. DRC's deck found no judged marker on its 202 windows, and the check failed only because the pending row of the V6 markers still stood: the release commit kept it, since the fix had not been checked when the run started. Routing and electrical are open on their pending rows.
 
-Closed: the specification and review table (rows R22 to R28 added for the strip, the fences and the budgets), the
+Closed since the strip-rebuild run:
+
+- The V6 spacing markers (2,517 in the strip-rebuild layout): every stack from M5 to M8 had 2 x 2 cut arrays 34 nm
+  apart, against 45 nm; with a 78 nm cut pitch the deck finds none (stack-pitch and release-1.0 records).
+- The gate-level latency run: its two failing rows came from cycle 1, where the merge's `rst_n` read high before
+  the reset had reached it and a station's random power-up valid stood at its input. The check now counts rows
+  on each side once that side's reset has arrived, and fails when a sent row never arrives. On the release's gate
+  netlists both bounds are met (3 of 4 and 3 of 3 cycles over 312 rows) and the run passes.
+- Slew pins from 7 to 2, by BUFx12f repeaters on nets over 60 um and a 30% slew margin at the slice's clock-tree
+  stage; hold in flat timing from -1.4 ps to +0.3 ps with a 20 ps hold margin there.
+- Release 1.0: one whole `make signoff` from a clean checkout, recorded with its duration and every verdict.
+
+Closed earlier: the specification and review table (rows R22 to R28 added for the strip, the fences and the budgets), the
 reference model, the RTL, the testbench (now timing the buffer round of a lone piece, which killed the lane's last
 surviving mutant), sign-off's function checks at every level, the own RTL tests, the port budgets derived again
 from the built positions and both partitions closed and signed off against them, the lane's clock-pin slew (38.0 ps,
@@ -80,25 +84,22 @@ SLVT share, the generated bus-segment and port-budget tables, `make handoff` wit
 
 Open:
 
-- Slice DRC: 2,517 markers of V6.S.1-2-3 (V6 spacing) around x = 120 to 126 um, y = 88 to 93 um in the top
-  region, in the grid's via arrays, which sign-off traces to the cut pitch of the core grid's stacks. The grid was
-  changed in this run (three more M8 straps every 20 um), and no earlier layout had a whole DRC verdict.
-- Slice electrical: 7 pins over the 320 ps slew limit at SS, worst 344.8 ps, at repeater inputs on the long
-  crossings (`signoff/pending`).
-- Slice routing: 2 metal-spacing markers on M2 at `u_merge`'s west side, on one net from a join station, left
-  after the ECO stage's 64 passes.
-- Gate-level latency run: on the strip-rebuild gate netlists both bounds are met (3 and 3 cycles), but the run fails
-  on two lines "merge saw a lane 0 row that u_lane0 never sent" in its first 1,000 cycles, before any flush. The
-  run starts every flop at a random value and the stations have no reset, so a power-up value seen while the merge
-  is in reset is the likely cause; it is not yet confirmed. The four-state reset run on the same netlists passes.
-- Port budgets: flat timing shows 15 budget groups exceeded at SS although every segment meets setup, because the
-  derivation's terms fall short of the built segments (the lane's `vin_` inputs take 0.606 ns outside at
-  `u_lane3` against 0.36, the merge's `flush0_` inputs 0.700 against 0.33). The flush bus of `u_lane2` into its
-  split station misses hold by 1.4 ps at FF. These are listed misses (flat-timing row, tables in the plan and the
-  integration notes).
-- The slice's IR drop with the denser M8 is estimated at 2.28% on VDD by an OpenROAD model of the floorplan; only
-  sign-off's figure counts.
-- The release run (one whole `make signoff` from a clean checkout) has not been made.
+- Slice IR drop: with the stacks two cuts high at the wider pitch, each stack had half its V5 and V6 cuts, and the
+  release layout drops 2.57% on `VDD` at `u_lane3` (limit 2.4%; `VSS` passes). Main now builds the stacks three cuts
+  high (`b97695c`), which restores the stacks' resistance; its layout has not been signed off yet, so the IR drop stays open.
+- Slice electrical: 2 pins over the 320 ps slew limit at SS (worst 348.8 ps), on crossings that the global router
+  takes round vertically where the M6 rows over the lanes are full (pending row). 251 nets of a layout of the same
+  flow show that detour pattern; the cause is in the bus plan's M6 supply over the lanes, which these layouts use at
+  63 to 68% on average but fill in the rows that crossings need.
+- Slice routing: 2 spacing markers at `u_merge`'s west side, on join-station nets into the merge's densest pin
+  edge (1,846 M4 and 1,277 M6 pin shapes in 130 um). A second detailed route with those nets stripped came back to
+  the same markers; the fix is a wider pin arrangement of the merge, which means a new merge layout (pending row).
+- Port budgets: flat timing shows budget lines exceeded (25 at SS func) although every segment meets setup and
+  hold, since the derivation's terms fall short of the built segments, up to 0.707 ns outside on the merge's
+  `flush0_` inputs against 0.33. These are listed misses (flat-timing row, tables in the plan and the integration
+  notes).
+- The slice's route at 8 threads does not repeat exactly: two runs on the same inputs ended their route stage with
+  8 and 5 violations, from the same placement and clock tree.
 - In a four-state gate simulation, synthesis's folding of a synchronous reset under a mux on the flop's own output
   leaves a dispatcher use count unknown through reset, and `apb_pready` unknown at the first tap write. The value is
   0 in silicon. The gate latency test therefore starts its flops two-state; the fix belongs to synthesis.
