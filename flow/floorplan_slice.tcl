@@ -396,23 +396,6 @@ foreach row [$block getRows] {
 }
 puts "floorplan: $cut_rows rows of the north strip cut over the partitions"
 
-# Routing keep-out at the merge's west side
-# The merge's abstract obstructs M1 to M6 up to its sides, and its west side carries about 1,850 M4 and 1,280 M6
-# pins in 130 um, so that about two M4 tracks in three end on a pin there. In release 1.0, and again after a
-# second detailed route of the nets concerned, the router ended with spacing markers on M2 and M4 within 61 nm
-# of that side: wire ends and via landings of join-station nets on the last vertical tracks before the
-# obstruction. The cells keep 1.08 um from the side (the block halo). A strip of 0.2 um beside the side is
-# obstructed on every layer but the pins' M4 and M6, so that each net reaches its merge pin straight along the
-# pin's own track and turns or changes layer before the strip. With M2, M3 and M5 alone obstructed, the route
-# stage left 7 markers, all on M6 within 69 nm of the side: the landings of V6 cuts from M7 wires that ran
-# down the side over the merge's edge.
-set merge_box [$merge_inst getBBox]
-set keepout [expr {round(0.2 * $dbu)}]
-foreach layer {M2 M3 M5 M7} {
-  odb::dbObstruction_create $block [$tech findLayer $layer] [expr {[$merge_box xMin] - $keepout}] [$merge_box yMin] \
-    [$merge_box xMin] [$merge_box yMax]
-}
-
 # Taps and keep-outs
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
   -halo_width_x $halo -halo_width_y $halo
