@@ -54,7 +54,7 @@ ROUTE_ENV_grd_slice := ROUTE_ADJUSTMENTS=0.0 ROUTE_PASSES=20 ROUTE_CONTINUE=1
 # The lane's route stage passes its last violations to the ECO stage, which routes every signal net again and
 # must end clean. It once ended with one short at an SRAM pin after 30 passes.
 ROUTE_ENV_grd_lane := ROUTE_CONTINUE=1
-ECO_ENV_grd_slice := ECO_CONTINUE=1 ECO_SLEW_MARGIN=20
+ECO_ENV_grd_slice := ECO_CONTINUE=1
 
 build/%/route.hash: FORCE | build/%/cts.odb
 	@scripts/stamp.sh $@ "$(subst ",,$(call backend_env,$*)) $(ROUTE_ENV_$*)" build/$*/cts.hash flow/route.tcl

@@ -72,14 +72,7 @@ foreach inst [$block getInsts] {
 
 # Repair
 global_route -start_incremental
-# A level may give the repair a slew margin (ECO_SLEW_MARGIN, percent). The detailed route below routes every
-# signal net again, and on the slice's crowded crossings the new wires come out longer than the ones that the
-# repair read: in release 1.0 two repeater inputs that the repair had left under 320 ps reached 327 and 349 ps.
-set design_args {}
-if {[info exists ::env(ECO_SLEW_MARGIN)]} {
-  lappend design_args -slew_margin $::env(ECO_SLEW_MARGIN)
-}
-repair_design {*}$design_args
+repair_design
 # The setup margin covers the difference between the estimate on changed nets and their routed wires, which
 # left the lane 4.1 ps short with a margin of 10.
 repair_timing -setup -repair_tns 100 -setup_margin 25
