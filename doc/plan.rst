@@ -577,7 +577,9 @@ alternating every 2.8 um. The deck allows no strap wider than 2 um. Each stack f
 wide and three cuts high, at a 78 nm cut pitch, so that the cuts on V5, V6 and V7 stand 46 nm apart (the deck wants
 45 on V6) and the M6 and M7 landing pads stay within their width limits. pdngen's default 2 x 2 arrays set the cuts
 34 nm apart, which gave 2,517 V6 spacing markers at sign-off of the strip-rebuild layout; two rows at the wider pitch
-halved the V5 and V6 cuts and gave 2.57% of drop on ``VDD`` at ``u_lane3`` (stack-pitch record).
+halved the V5 and V6 cuts and gave 2.57% of drop on ``VDD`` at ``u_lane3`` (stack-pitch record). With three rows,
+sign-off's IR check on the routed database of a three-cut layout (its ECO stage skipped) measured 16.3 mV (2.33%) on
+``VDD`` at ``u_lane3`` and 14.3 mV (2.04%) on ``VSS`` at 222.5 mW (keepout record): within the 2.4%, by 0.07 points.
 
 We take both rails' bumps in rows at 25, 75 and 125 um, with the ``VSS`` columns offset 25 um along the strip, so that
 each rail has 42 bumps over the slice. A bump feeds its rail as one point on the nearest M9 strap. With the first grid

@@ -70,6 +70,16 @@ release-1.0         da4a0c6     grd_slice    clock tree    +9.5       0         
 release-1.0         da4a0c6     grd_slice    global route  +15.7      0           +11.5      0         n/a    75,745
 release-1.0         da4a0c6     grd_slice    route, final  +31.1      0           +13.1      0         2      75,753
 release-1.0         da4a0c6     grd_slice    sign-off      +39.6      0           +12.8      n/a       0      75,753
+three-row           b97695c     grd_slice    placement     +31.2      0           +28.8      n/a       n/a    75,121
+three-row           b97695c     grd_slice    clock tree    +11.8      0           +17.9      n/a       n/a    75,729
+three-row           b97695c     grd_slice    global route  +14.1      0           +11.2      0         n/a    75,742
+three-row           b97695c     grd_slice    route only    +22.0      0           +15.9      0         5      75,742
+keepout             n/a         grd_slice    placement     +19.7      0           +28.8      n/a       n/a    75,121
+keepout             n/a         grd_slice    clock tree    +2.9       0           -0.4       n/a       n/a    75,727
+keepout             n/a         grd_slice    global route  +16.1      0           +10.1      0         7      75,737
+keepout             1606075     grd_slice    placement     +43.7      0           +28.8      n/a       n/a    75,125
+keepout             1606075     grd_slice    clock tree    +13.0      0           +17.7      n/a       n/a    75,729
+keepout             1606075     grd_slice    global route  +14.7      0           +11.0      0         43     75,737
 ==================  ==========  ===========  ============  =========  ==========  =========  ========  =====  ==========
 
 The slice's figures of the placement run are not meaningful: its partitions were timed from views written before their
@@ -78,10 +88,14 @@ clocks, which count each partition's insertion delay against the paths that leav
 route with the first pass's settings, which went on past it. Records of the runs that decided something: first-synthesis.rst,
 placement.rst, function-checks.rst, lane-route.rst, merge-route.rst, lane-signoff.rst, lane-rerun.rst,
 slice-trial.rst, slice-route.rst, signoff-first.rst, rtl-freeze.rst, clean-rebuild.rst, flush-stations.rst,
-lane-clock.rst, strip-trial.rst, strip-rebuild.rst, stack-pitch.rst and release-1.0.rst. The flush-stations placement overflow is the placement stage's own estimate, and its global-route
+lane-clock.rst, strip-trial.rst, strip-rebuild.rst, stack-pitch.rst, release-1.0.rst and keepout.rst. The flush-stations placement overflow is the placement stage's own estimate, and its global-route
 line is after repair, with the overflow of the route stage's global route; its final line skips the ECO stage. The route lines are after extraction. The
 slice-trial lines rest on trial views of the partitions and are estimates. The strip-trial line rests on the
 partitions' placement-stage abstracts and gives overflow and area only. The strip-rebuild slice lines at d51dd4e are its
 first attempt, stopped in its ECO stage, and those at 5260454 its second; their global-route lines are after
 repair. The DRC column of a sign-off line counts the deck's judged markers. The stack-pitch lines are its two-row layout, built
 on the strip-rebuild partitions; its sign-off ran without --record.
+The three-row lines are the stack-pitch record's three-cut layout; its "route only" line is that routed database
+finished without its ECO stage (``ECO_SKIP_grd_slice=1`` in a scratch checkout) for a sign-off run of the layout
+and timing groups, and is no layout of the flow. The keepout lines' DRC column on the global-route line is the
+route stage's violation count; the line at n/a is a work tree between b188a3f and 1606075 (M7 not yet obstructed).

@@ -90,3 +90,6 @@ high on M6 (0.11 um before). Its layout, built beside the release run: placement
 +11.8 / 0 / +17.9 ps (440 buffers made BUFx12f), global route without overflow at 0.0 and +14.1 / 0 / +11.2 ps
 after repair, 5 violations after the route stage. Its ECO stage had not ended when this record was written, so
 this layout has no final figure and no sign-off, and the IR drop with three-cut stacks is not measured.
+
+Later: that ECO stage was stopped before it ended and was not run again. Its routed database, finished
+without the ECO stage, gave 2.33% on ``VDD`` at ``u_lane3`` in sign-off's IR check (keepout record).

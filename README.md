@@ -30,7 +30,7 @@ run's and corrected where they differed. Power and IR rest on the SRAMs' typical
 | No control output unknown after reset | none | none on RTL; none on the release's gate netlists | own tests `reset_x_tb`, `run_gates.sh` |
 | SLVT share | <= 35% of cells | lane 7.9%, merge 9.5%, top 8.0%, whole slice 8.2% with the lane counted four times (final layouts) | release-1.0 |
 | Starting utilization | lane 54%, merge 52% | 54.0%, 52.0% at the floorplan; 59.6% and 56.5% final (sign-off) | release-1.0 |
-| Static IR drop | 0.6% per partition, 2.4% slice | lane 0.49%, merge 0.32% by sign-off, fed at the stack sites; slice **2.57% on VDD at `u_lane3` (fails)** by sign-off at the assumed bump map; the three-cut stacks on main are not yet measured | release-1.0, stack-pitch |
+| Static IR drop | 0.6% per partition, 2.4% slice | lane 0.49%, merge 0.32% by sign-off, fed at the stack sites; slice **2.57% on VDD at `u_lane3` (fails)** by sign-off at the assumed bump map; with main's three-cut stacks 2.33% on `VDD` at `u_lane3` and 2.04% on `VSS` (IR check alone, on a routed database without its ECO stage) | release-1.0, keepout |
 | Mutants caught (all / control) | 85% / 70% | lane 100 / 100, merge 96.7 / 100, slice 100 / 100 | release-1.0 |
 | Coverage of lines and branches | 90% | lane and merge 100% / 100%; slice 100% / 99.4% | release-1.0 |
 | Scan shift through every chain | all chains | lane 5 and merge 6 alone, and at the slice all 29 chains from its ports, on the final databases | release-1.0 |
@@ -47,12 +47,17 @@ Cells against the requirements' estimates, without fill and taps:
 
 The locked cell limits are twice these estimates on purpose, because synthesis settings alone move the count by
 half. CI took 1,095 s on the last landing, against an aim of 20 minutes; `.ci/run` in a fresh clone with an empty
-`HOME` gave "ci: 10 passed, 0 failed" in 1,099 s at 4 threads on this machine, at `d3d1ce3`.
+`HOME` gave "ci: 10 passed, 0 failed" in 1,089 s at 4 threads on this machine, at `1606075` (whose changes to the
+slice's floorplan and ECO were taken out again; CI runs neither).
 
 ## Status
 
-The figures above are as of commit `da4a0c6` (release 1.0). Main is ahead of it by the slice's three-cut grid
-stacks (`b97695c`) and the records; a layout with those stacks was still in its ECO stage when these figures were written and has no sign-off figure, so main's slice grid is not yet checked by sign-off.
+The figures above are as of commit `da4a0c6` (release 1.0) unless a line names another run. Main is ahead of it by
+the slice's three-cut grid stacks (`b97695c`) and the records. Its slice has no whole sign-off run: the
+three-cut layout's routed database, finished without its ECO stage in a scratch checkout, passed sign-off's layout
+and timing groups except routing and electrical (keepout record; that database is no layout of the flow). Two
+fixes tried after the release, a routing keep-out at the merge's west side and a slew margin in the slice's ECO,
+did not work and were taken out again (`e0753fc`, `1562f34`), so main's flow is that of `b97695c`.
 
 The partitions are signed off: `grd_lane` and `grd_merge` each gave SIGNOFF PASS in the release run, on layouts
 that `make` rebuilt from the committed files, figure for figure the same as the strip-rebuild run's.
@@ -85,15 +90,23 @@ SLVT share, the generated bus-segment and port-budget tables, `make handoff` wit
 Open:
 
 - Slice IR drop: with the stacks two cuts high at the wider pitch, each stack had half its V5 and V6 cuts, and the
-  release layout drops 2.57% on `VDD` at `u_lane3` (limit 2.4%; `VSS` passes). Main now builds the stacks three cuts
-  high (`b97695c`), which restores the stacks' resistance; its layout has not been signed off yet, so the IR drop stays open.
+  release layout drops 2.57% on `VDD` at `u_lane3` (limit 2.4%; `VSS` passes). Main builds the stacks three cuts
+  high (`b97695c`); sign-off's IR check on the routed database of such a layout, finished without its ECO stage, gave
+  16.3 mV (2.33%) on `VDD` at `u_lane3` and 2.04% on `VSS` at 222.5 mW, within the limit by 0.07 points (keepout
+  record). It stays open until a whole sign-off run of a layout that main's flow builds gives it.
 - Slice electrical: 2 pins over the 320 ps slew limit at SS (worst 348.8 ps), on crossings that the global router
-  takes round vertically where the M6 rows over the lanes are full (pending row). 251 nets of a layout of the same
+  takes round vertically where the M6 rows over the lanes are full (pending row). A 20% slew margin in the slice's
+  ECO repair stopped that stage in detailed placement, with one of its 141 new buffers left without a site
+  (DPL-0036, keepout record). 251 nets of a layout of the same
   flow show that detour pattern; the cause is in the bus plan's M6 supply over the lanes, which these layouts use at
   63 to 68% on average but fill in the rows that crossings need.
-- Slice routing: 2 spacing markers at `u_merge`'s west side, on join-station nets into the merge's densest pin
-  edge (1,846 M4 and 1,277 M6 pin shapes in 130 um). A second detailed route with those nets stripped came back to
-  the same markers; the fix is a wider pin arrangement of the merge, which means a new merge layout (pending row).
+- Slice routing: 2 spacing markers at `u_merge`'s west side in the release layout, 5 in the three-cut layout's
+  route stage. Every marker since the stations went in lies between y = 71 and 83 um, on join-station nets, where
+  the merge's pin order has three flush buses change over: the pin placer gave each bus two groups of pins along
+  the side, so the nets of three stations cross within the last micrometres. A second detailed route of the nets
+  and two keep-out strips beside the side (7 and 43 markers after the route stage) did not clear them (stack-pitch
+  and keepout records). The fix is a merge pin order with each bus in one band, which means a new merge layout and
+  sign-off and a new slice layout; it has not been made (pending row).
 - Port budgets: flat timing shows budget lines exceeded (25 at SS func) although every segment meets setup and
   hold, since the derivation's terms fall short of the built segments, up to 0.707 ns outside on the merge's
   `flush0_` inputs against 0.33. These are listed misses (flat-timing row, tables in the plan and the integration
