@@ -28,7 +28,9 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # The tester shifts at 100 MHz, so every port gets 30% of the period for setup. The wires and registers
-# at the partition edge are those of the functional mode, so hold keeps the functional budgets.
+# at the partition edge are those of the functional mode, so hold keeps the functional budgets. The scan ports
+# take the slice's own 3,000 ps at its scan ports and the wire to the lane: 3,112 ps in at u_lane0 and 3,094 ps
+# out at u_lane2 in flat timing of the release-1.0 layouts, taken as 3,150.
 set from_neighbours [get_ports {rst_n vin_valid vin_sample* vin_phase* vin_cell* vin_first vin_last vin_slot
   vin_buffer vin_refill fill_valid fill_slot fill_addr* fill_data* flush_grant}]
 set_input_delay {*}$outside -max 3000 $from_neighbours
@@ -37,9 +39,9 @@ set_input_delay {*}$outside -min 25 $from_neighbours
 set to_neighbours [get_ports {vin_credit vin_release* flush_req flush_valid flush_data* flush_origin* flush_row*
   flush_buffer}]
 set_output_delay {*}$outside -max 3000 $to_neighbours
-set_output_delay {*}$outside -min -10 $to_neighbours
+set_output_delay {*}$outside -min -70 $to_neighbours
 
-set_input_delay {*}$outside -max 3000 [get_ports scan_in*]
+set_input_delay {*}$outside -max 3150 [get_ports scan_in*]
 set_input_delay {*}$outside -min 0 [get_ports scan_in*]
-set_output_delay {*}$outside -max 3000 [get_ports scan_out*]
+set_output_delay {*}$outside -max 3150 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]

@@ -27,37 +27,49 @@ set_case_analysis 0 [get_ports scan_en]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-# Port budgets, from the segments of the bus plan with the flush stations. A segment from or to a top register
-# costs the launching register's clock-to-output (95 ps for SDFHx1 at SS), repeated M6 at 0.6 ps/um, 40 um of
-# drops to the pins and 30 ps of skew; an output adds 8 ps for the capturing register. In the slice as built
-# lane k's east pins are at 260.6 + 97.6k um, u_lane0's split station stands in the channel east of it, the
-# registers that take the buffer-free outputs stand in the channel between u_lane1 and u_lane2 from x = 359 um,
-# and the merge starts at 565.5 um. A wire between a lane and the merge has a partition at each end, so the two
-# budgets must add up to the cycle (882 ps after uncertainty) and the wire. A lane keeps 400 ps from its clock to
-# its flush pins and the merge 200 ps to its grant pins, and the other side gets the rest.
+# Port budgets, from the built segments. The first budgets came from an estimate of each segment (launching
+# register, repeated M6 at 0.6 ps/um, 40 um of drops and 30 ps of skew), and the built slice spent up to 0.38 ns
+# more outside than they gave (flat timing of the release-1.0 layouts, in the Tislit-GRD integration notes). Each
+# budget is now the worst delay outside the merge in that flat timing, setup at SS and hold at FF, with about
+# 30 ps of margin for setup and 10 ps for hold, rounded to 10 ps. The flush ports 0 to 2 take 40 ps, since their
+# pins moved to one band a bus after that run. A wire between a lane and the merge has a partition at each end,
+# and the merge keeps 202 ps from its clock to its grant pins.
 #
-#   flushk_req           lane keeps 400 ps, 305 + 40 um from lane 0                400 + 207 + 30 = 637, taken as 640
-#   flush0_ to flush2_   split station, cells 4 to 7, to the merge, 300 + 40 um     95 + 204 + 30 = 329, taken as 330
-#   flush3_              lane 3 keeps 400 ps, 12 + 40 um                            400 + 31 + 30 = 461, taken as 465
-#   flushk_grant         merge keeps 200 ps                                         882 - 200 = 682, taken as 680
-#   tile_close_, rst_n   dispatcher and reset registers to merge, 40 + 402 + 40 um  95 + 289 + 30 = 414, taken as 415
-#   tile_free_           merge to the buffer-free registers, 206 + 40 um            147 + 8 + 30 = 185, taken as 190
-#   drain_ (out)         slice budget 360 + port buffer 25 + 48 um                  360 + 25 + 22 = 407, taken as 410
-#   drain_ready          slice budget 330 + port buffer 25 + 48 um                  330 + 25 + 22 = 377, taken as 380
+# The data of cells 4 to 7 of ports 0 to 2 (bits 144 to 287) come from the split station 300 um away, and the
+# rest of each port from its join station a few microns away, so the two parts take budgets of their own: the far
+# part the port's worst setup figure and a hold budget of 80 ps, which its repeated wire exceeds, and the near part
+# the first derivation's 330 ps (join station clock-to-output, 40 um and skew) and 25 ps. Flat timing of the
+# release-1.0 layouts gave the worst of each whole port only, so the near part's figure comes with the next run.
 #
-# For hold, lane 3 is one channel from the merge, and the join stations a few microns from its pins. Inputs then
-# count only the fast clock-to-output (25 ps), and outputs owe the capturing register its hold time (10 ps). Skew
-# is left out of the hold budgets, since the top pads its own wires in the channels where the two ends' clocks
-# differ. The drain link keeps the slice's own minimum of 0.
+#   Ports                      Worst outside, setup   Budget   Worst outside, hold   Budget
+#   flush0_ cells 4 to 7       707 ps                  750       50 ps (whole port)   80
+#   flush1_ cells 4 to 7       626 ps                  670       53 ps (whole port)   80
+#   flush2_ cells 4 to 7       492 ps                  540       41 ps (whole port)   80
+#   flush0_ to flush2_, rest   (not given)             330       41 ps                25
+#   flush3_                    431 ps                  465       50 ps                25
+#   flushk_req                 656 ps                  690      129 ps                25
+#   flushk_grant               377 ps                  680       39 ps               -10
+#   rst_n                      645 ps                  680      348 ps                25
+#   tile_close_                607 ps                  640      235 ps                25
+#   tile_free_                 289 ps                  320      103 ps               -10
+#   drain_ (out)               378 ps                  410       36 ps                 0
+#   drain_ready                398 ps                  400       -2 ps               -10
+#   scan_in                    537 ps                  570        2 ps                 0
+#   scan_out                   406 ps                  450       71 ps                 0
 
 # Flush buses from the lanes and their stations
-set from_stations [get_ports {flush0_* flush1_* flush2_*} -filter "direction == input"]
-set_input_delay {*}$outside -max 330 $from_stations
-set_input_delay {*}$outside -min 25 $from_stations
-set from_lane3 [get_ports flush3_* -filter "direction == input"]
-set_input_delay {*}$outside -max 465 $from_lane3
-set_input_delay {*}$outside -min 25 $from_lane3
-set_input_delay {*}$outside -max 640 [get_ports flush*_req]
+set_input_delay {*}$outside -max 330 [get_ports {flush0_* flush1_* flush2_*} -filter "direction == input"]
+set_input_delay {*}$outside -max 465 [get_ports flush3_* -filter "direction == input"]
+set_input_delay {*}$outside -min 25 [get_ports flush*_* -filter "direction == input"]
+foreach {port budget} {0 750 1 670 2 540} {
+  set far {}
+  for {set bit 144} {$bit < 288} {incr bit} {
+    lappend far "flush${port}_data\[$bit\]"
+  }
+  set_input_delay {*}$outside -max $budget [get_ports $far]
+  set_input_delay {*}$outside -min 80 [get_ports $far]
+}
+set_input_delay {*}$outside -max 690 [get_ports flush*_req]
 set_input_delay {*}$outside -min 25 [get_ports flush*_req]
 
 set to_lanes [get_ports flush*_grant]
@@ -65,22 +77,22 @@ set_output_delay {*}$outside -max 680 $to_lanes
 set_output_delay {*}$outside -min -10 $to_lanes
 
 # Subtile accounting and reset from the top
-set from_top [get_ports {rst_n tile_close_valid tile_close_buffer tile_close_count*}]
-set_input_delay {*}$outside -max 415 $from_top
-set_input_delay {*}$outside -min 25 $from_top
+set_input_delay {*}$outside -max 680 [get_ports rst_n]
+set_input_delay {*}$outside -max 640 [get_ports {tile_close_valid tile_close_buffer tile_close_count*}]
+set_input_delay {*}$outside -min 25 [get_ports {rst_n tile_close_valid tile_close_buffer tile_close_count*}]
 
 set to_top [get_ports {tile_free_valid tile_free_buffer}]
-set_output_delay {*}$outside -max 190 $to_top
+set_output_delay {*}$outside -max 320 $to_top
 set_output_delay {*}$outside -min -10 $to_top
 
 # Drain link to the east edge
 set_output_delay {*}$outside -max 410 [get_ports {drain_valid drain_data* drain_last}]
 set_output_delay {*}$outside -min 0 [get_ports {drain_valid drain_data* drain_last}]
-set_input_delay {*}$outside -max 380 [get_ports drain_ready]
-set_input_delay {*}$outside -min 0 [get_ports drain_ready]
+set_input_delay {*}$outside -max 400 [get_ports drain_ready]
+set_input_delay {*}$outside -min -10 [get_ports drain_ready]
 
 # Scan data is unused in functional mode, so these budgets only keep the ports timed.
-set_input_delay {*}$outside -max 450 [get_ports scan_in*]
+set_input_delay {*}$outside -max 570 [get_ports scan_in*]
 set_input_delay {*}$outside -min 0 [get_ports scan_in*]
 set_output_delay {*}$outside -max 450 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]

@@ -3,7 +3,7 @@
 # Each check depends on what it reads, so that make builds it first from a clean checkout.
 
 .PHONY: own-checks scan-shift scan-shift-lane scan-shift-merge scan-shift-slice slvt-share flat-timing \
-  scan-shift-bad slvt-share-bad flat-timing-bad bus-tables
+  scan-shift-bad slvt-share-bad flat-timing-bad bus-tables far-port-entries far-port-entries-bad
 
 CHECKS_DIR := build/checks
 STA := sta -no_init -no_splash -exit -threads $(THREADS)
@@ -100,3 +100,27 @@ flat-timing-bad:
 BUS_TABLES_RUN ?=
 bus-tables:
 	python3 scripts/bus_tables.py $(FLAT_DIR) "$(BUS_TABLES_RUN)"
+
+# The merge's sign-off configuration carries an entry a bit for cells 4 to 7 of flush ports 0 to 2, written by
+# scripts/far_port_entries.py from the functional SDC. The check writes them again into a copy and compares.
+FAR_DIR ?= $(CHECKS_DIR)/far
+far-port-entries:
+	mkdir -p $(FAR_DIR)
+	cp signoff/grd_merge.toml $(FAR_DIR)/grd_merge.toml
+	python3 scripts/far_port_entries.py $(FAR_DIR)/grd_merge.toml
+	cmp signoff/grd_merge.toml $(FAR_DIR)/grd_merge.toml
+	@echo "FAR_PORT_ENTRIES PASS: signoff/grd_merge.toml agrees with constraints/grd_merge.func.sdc"
+
+# A configuration without the marker lines must fail, and a configuration whose entries differ from the SDC must
+# differ from the copy that the script writes.
+far-port-entries-bad:
+	mkdir -p $(FAR_DIR)
+	grep -v '^# BEGIN far flush bits' signoff/grd_merge.toml > $(FAR_DIR)/no_marker.toml
+	if python3 scripts/far_port_entries.py $(FAR_DIR)/no_marker.toml; then \
+	  echo "far-port-entries-bad: a configuration without markers passed"; exit 1; fi
+	sed 's/input_ns = \[0.08, 0.75\]/input_ns = [0.08, 0.7]/' signoff/grd_merge.toml > $(FAR_DIR)/drifted.toml
+	cp $(FAR_DIR)/drifted.toml $(FAR_DIR)/rewritten.toml
+	python3 scripts/far_port_entries.py $(FAR_DIR)/rewritten.toml
+	if cmp -s $(FAR_DIR)/drifted.toml $(FAR_DIR)/rewritten.toml; then \
+	  echo "far-port-entries-bad: a drifted configuration passed"; exit 1; fi
+	@echo "far-port-entries-bad: both bad inputs were caught"

@@ -108,7 +108,16 @@ foreach net {VDD VSS} {
   }
 }
 
-set_io_pin_constraint -region left:* -pin_names [get_ports {clk rst_n flush* tile_* scan_*}]
+# Each flush port keeps its pins in one band of the west edge. Left to itself the pin placer gave every bus two
+# groups of pins, and the nets of three join stations crossed in the last micrometres before the edge, where the
+# slice's detailed router left its metal-spacing markers (keepout record). Port 3 faces the flush pins of the
+# lane's east edge (48 to 77 um), so its wires cross the channel straight. Ports 0 and 1, the longest segments,
+# take the bands beside it, port 2 the south end, and the slice's clock, reset, tile and scan pins the north end.
+# A bus of 305 pins needs about 17 um of the edge on M4 and M6 at two tracks a pin.
+foreach {ports low high} {flush2_* 2 25 flush0_* 25 48 flush3_* 48 78 flush1_* 78 103
+    {clk rst_n tile_* scan_*} 103 129} {
+  set_io_pin_constraint -region left:$low-$high -pin_names [get_ports $ports]
+}
 set_io_pin_constraint -region right:* -pin_names [get_ports {drain_*}]
 place_pins -hor_layers {M4 M6} -ver_layers M5 -min_distance 2 -min_distance_in_tracks {*}$strap_bands
 

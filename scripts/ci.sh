@@ -49,6 +49,9 @@ step "signoff early grd_slice" signoff_step build/ci/grd_slice.early signoff/grd
 # Floorplan and scan targets on the placed lane
 step "floorplan check grd_lane" make ci-floorplan-check
 
+# The merge's entries a bit for the far flush bits agree with its SDC, and the check catches a bad copy.
+step "merge far-bit budgets" make far-port-entries far-port-entries-bad
+
 # Own simulations
 step "latency and four-state reset" make own-tests
 

@@ -210,7 +210,11 @@ proc toml_blocks {file header} {
       set inside [expr {$line eq "\[\[$header\]\]"}]
       set current {}
     } elseif {$inside && [regexp {^(\w+)\s*=\s*(.+)$} $line -> key value]} {
-      dict set current $key [string map {\[ "" \] "" , " " \" ""} $value]
+      if {[regexp {^"([^"]*)"$} $value -> text]} {
+        dict set current $key $text
+      } else {
+        dict set current $key [string map {\[ "" \] "" , " " \" ""} $value]
+      }
     }
   }
   close $stream
@@ -220,10 +224,18 @@ proc toml_blocks {file header} {
   return $blocks
 }
 
+# As in sign-off, a name without '*' is a plain name, brackets included, and '*' is the only wildcard.
+proc name_matches {pattern name} {
+  if {[string first * $pattern] < 0} {
+    return [expr {$pattern eq $name}]
+  }
+  return [string match [string map {\[ \\[ \] \\] ? \\?} $pattern] $name]
+}
+
 proc binding {entries name key} {
   global mode
   foreach entry $entries {
-    if {[dict exists $entry $key] && [string match [dict get $entry name] $name] &&
+    if {[dict exists $entry $key] && [name_matches [dict get $entry name] $name] &&
         (![dict exists $entry modes] || $mode in [dict get $entry modes])} {
       return $entry
     }
@@ -349,6 +361,7 @@ foreach level {grd_lane grd_merge} {
       fail "no registers of $placement on clk"
     }
     set results [dict create]
+    set bits [dict create]
     set untimed {}
     foreach pin [get_pins $placement/*] {
       set name [get_full_name $pin]
@@ -360,7 +373,13 @@ foreach level {grd_lane grd_merge} {
         continue
       }
       lassign [dict get $entry $key] budget_min budget_max
-      set group [list [dict get $entry name] $key]
+      # Entries for single bits of one bus with one budget are reported as one group over their bit range.
+      set label [dict get $entry name]
+      if {[regexp {^(.*)\[(\d+)\]$} $label -> bus bit]} {
+        set label "$bus\[bits\] $budget_min $budget_max"
+        dict lappend bits $label $bit
+      }
+      set group [list $label $key]
 
       set late [boundary_time $pin $placement $direction max]
       set early [boundary_time $pin $placement $direction min]
@@ -390,6 +409,10 @@ foreach level {grd_lane grd_merge} {
 
     dict for {group result} $results {
       lassign $group name key
+      if {[dict exists $bits $name]} {
+        set range [lsort -integer [dict get $bits $name]]
+        set name "[lindex [split $name {[}] 0]\[[lindex $range 0]:[lindex $range end]\]"
+      }
       lassign $result count worst_max worst_min budget_min budget_max
       set verdict ""
       set worst_max [format %.3f $worst_max]

@@ -31,52 +31,52 @@ name = "fakeram7_256x256"
 [[timing.port]]
 name = "vin_credit"
 modes = ["func"]
-output_ns = [-0.01, 0.27]
+output_ns = [-0.025, 0.4]
 
 [[timing.port]]
 name = "vin_release*"
 modes = ["func"]
-output_ns = [-0.01, 0.27]
+output_ns = [-0.03, 0.41]
 
 [[timing.port]]
 name = "vin_*"
 modes = ["func"]
-input_ns = [0.025, 0.36]
+input_ns = [0.025, 0.57]
 
 [[timing.port]]
 name = "fill_*"
 modes = ["func"]
-input_ns = [0.025, 0.36]
+input_ns = [0.025, 0.68]
 
 [[timing.port]]
 name = "rst_n"
 modes = ["func"]
-input_ns = [0.025, 0.36]
+input_ns = [0.025, 0.55]
 
 [[timing.port]]
 name = "flush_grant"
 modes = ["func"]
-input_ns = [0.025, 0.44]
+input_ns = [0.025, 0.46]
 
 [[timing.port]]
 name = "flush_*"
 modes = ["func"]
-output_ns = [-0.01, 0.48]
+output_ns = [-0.07, 0.5]
 
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 0.45]
+input_ns = [0.0, 0.59]
 output_ns = [0.0, 0.45]
 
 [[timing.port]]
 name = "scan_*"
 modes = ["shift"]
-input_ns = [0.0, 3.0]
-output_ns = [0.0, 3.0]
+input_ns = [0.0, 3.15]
+output_ns = [0.0, 3.15]
 
 [[timing.port]]
 name = "*"
 modes = ["shift"]
 input_ns = [0.025, 3.0]
-output_ns = [-0.01, 3.0]
+output_ns = [-0.07, 3.0]
