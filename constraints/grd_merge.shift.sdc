@@ -34,6 +34,15 @@ set from_neighbours [get_ports {rst_n flush*_valid flush*_data* flush*_origin* f
 set_input_delay {*}$outside -max 3000 $from_neighbours
 set_input_delay {*}$outside -min 25 $from_neighbours
 
+# Cells 4 to 7 of flush ports 0 to 2 keep their functional hold budget of 80 ps.
+foreach port {0 1 2} {
+  set far {}
+  for {set bit 144} {$bit < 288} {incr bit} {
+    lappend far "flush${port}_data\[$bit\]"
+  }
+  set_input_delay {*}$outside -min 80 [get_ports $far]
+}
+
 set to_neighbours [get_ports {flush*_grant tile_free_valid tile_free_buffer}]
 set_output_delay {*}$outside -max 3000 $to_neighbours
 set_output_delay {*}$outside -min -10 $to_neighbours

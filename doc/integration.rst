@@ -63,64 +63,76 @@ Partition port budgets
 ----------------------
 
 Each signal between levels leaves a register on one side and enters a register on the other. The budgets below are
-the delay allowed outside the partition, as seen at its pin, in the functional mode: the latest for setup and the
-earliest for hold. They are derived from the segments of the bus plan with the flush stations (Tislit-GRD plan,
-Flush stations and Segment delays) and from the positions in the slice as built: the top region ends at x = 163 um,
-lane k spans 175 + 97.6k to 260.6 + 97.6k um, each split station stands in the 12 um channel east of its lane, the
-registers that take the merge's buffer-free outputs stand in the channel between ``u_lane1`` and ``u_lane2`` from
-x = 359 um, and the merge starts at x = 565.5 um. A setup budget is set by the placement with the longest segment
-and a hold budget by the one with the shortest, and because the lane abstract is shared, each lane budget must hold
-in all four placements. A segment from or to a register of the top costs that register's clock-to-output (95 ps
-for ``SDFHx1`` at SS, 25 ps at FF), repeated M6 at 0.6 ps/um, about 40 um of drops to the pins and 30 ps of skew,
-and an output budget adds 8 ps for the capturing register.
+the delay allowed outside the partition, as seen at its pin: the latest for setup and the earliest for hold,
+counted from the mean clock arrival at the partition's registers. Because the lane abstract is shared, a lane
+budget must hold in all four placements, so its setup figure comes from the placement with the longest segment and
+its hold figure from the one with the shortest.
+
+The first budgets were estimated from the segments of the bus plan (Tislit-GRD plan, Segment delays): the launching
+register's clock-to-output (95 ps for ``SDFHx1`` at SS), repeated M6 at 0.6 ps/um, 40 um of drops and 30 ps of
+skew. Flat timing of the release-1.0 layouts showed that the built slice spends far more outside than that, up to
+377 ps more on the merge's ``flush0_`` inputs, while every segment still met setup and hold. The budgets are
+therefore now derived from the built segments themselves: each is the worst figure of its port group in that flat
+timing over every placement, setup at SS and hold the earliest at SS or FF, with about 30 ps of setup margin and
+8 to 10 ps of hold margin, rounded to 10 ps. The flush ports 0 to 2 of the merge take 40 ps of setup margin, since
+their pins moved to one band a port after that run. The constraints files carry the same table next to the budgets,
+and the sign-off configuration of each partition holds its SDC to them.
+
+The merge's flush ports 0 to 2 have two budgets each. Cells 4 to 7 of a row (data bits 144 to 287) come straight
+from the split station, about 300 um away, and cells 0 to 3 with the header and valid from the join station a few
+microns from the pins. The far bits take the port's worst setup figure and a hold budget of 80 ps; their built
+wires give at least 91 ps (``flush2_`` at FF). With the port's 25 ps the merge padded them with hold buffers, and
+timed at 750 ps the release-1.0 merge layout misses by 81 ps on ``flush0_data[195]``, whose path carries two of
+them. The near part keeps the first estimate's 330 ps, which its built wires meet (273 ps at most). Sign-off matches a port name plainly or with ``*``, so the far bits have an entry each in the
+merge's sign-off configuration, written from the SDC by ``scripts/far_port_entries.py`` and compared with it by
+``make far-port-entries``.
 
 A wire between a lane and the merge has a partition at each end, so its two budgets must add up to the cycle after
-uncertainty (882 ps) and the wire, or both partitions could meet their own constraints while the slice misses. A
-lane keeps 400 ps from its clock to its flush pins and the merge 200 ps to its grant pins, and the other end gets
-the rest. The lane's share is wide because its flush data registers drive the pins from across the lane (its
-placement missed by 192 ps at a 200 ps share). The constraints files carry the same derivation next to each
-budget, and the sign-off configuration of each partition holds its SDC to these figures.
+uncertainty (882 ps) and the wire. The lane keeps 382 ps from its clock to its flush pins and the merge 202 ps to
+its grant pins.
 
-==========================================  ====  ============  ================================  ===========  ===========
-Ports                                       Dir   Setup budget  Set by                            Hold budget  Set by
-==========================================  ====  ============  ================================  ===========  ===========
-lane ``vin_*``, ``fill_*``, ``rst_n``       in    360 ps        ``u_lane3``, 385 um from the top  25 ps        ``u_lane0``
-lane ``vin_credit``, ``vin_release``        out   270 ps        ``u_lane3``, 385 um               -10 ps       ``u_lane0``
-lane ``flush_*`` outputs                    out   480 ps        the lane's 400 ps share           -10 ps       split station
-lane ``flush_grant``                        in    440 ps        the merge's 200 ps share and      25 ps        ``u_lane3``
-                                                                345 um to ``u_lane0``
-merge ``flushk_req``                        in    640 ps        the lane's 400 ps share and       25 ps        ``u_lane3``
-                                                                345 um from ``u_lane0``
-merge ``flush0_*`` to ``flush2_*`` inputs   in    330 ps        split station, cells 4 to 7,      25 ps        join stations
-                                                                340 um
-merge ``flush3_*`` inputs                   in    465 ps        the lane's 400 ps share and       25 ps        ``u_lane3``
-                                                                52 um
-merge ``flushk_grant``                      out   680 ps        the merge's 200 ps share          -10 ps       ``u_lane3``
-merge ``tile_close_*``, ``rst_n``           in    415 ps        dispatcher, 482 um                25 ps        dispatcher
-merge ``tile_free_*``                       out   190 ps        buffer-free registers, 246 um     -10 ps       same
-merge ``drain_*`` outputs                   out   410 ps        slice port                        0 ps         slice port
-merge ``drain_ready``                       in    380 ps        slice port                        0 ps         slice port
-==========================================  ====  ============  ================================  ===========  ===========
+==========================================  ====  ============  =====================  ===========  ===============
+Ports                                       Dir   Setup budget  Worst built, setup     Hold budget  Worst built,
+                                                                                                    hold
+==========================================  ====  ============  =====================  ===========  ===============
+lane ``fill_*``                             in    680 ps        656 ps (``u_lane3``)   25 ps        51 ps
+lane ``vin_*``                              in    570 ps        534 ps (``u_lane3``)   25 ps        56 ps
+lane ``rst_n``                              in    550 ps        518 ps (``u_lane3``)   25 ps        57 ps
+lane ``vin_credit``                         out   400 ps        369 ps (``u_lane3``)   -25 ps       -15 ps
+lane ``vin_release*``                       out   410 ps        382 ps (``u_lane3``)   -30 ps       -20 ps
+lane ``flush_*`` outputs                    out   500 ps        473 ps (``u_lane0``)   -70 ps       -62 ps
+                                                                                                    (``u_lane2``)
+lane ``flush_grant``                        in    460 ps        428 ps (``u_lane0``)   25 ps        50 ps
+lane ``scan_in*`` (functional mode)         in    590 ps        559 ps (``u_lane0``)   0 ps         5 ps
+lane ``scan_out*`` (functional mode)        out   450 ps        397 ps (``u_lane2``)   0 ps         44 ps
+merge ``flush0_*`` to ``flush2_*``, bits    in    750, 670,     707, 626, 492 ps       80 ps        91 ps
+144 to 287                                        540 ps
+merge ``flush0_*`` to ``flush2_*``, rest    in    330 ps        273 ps                 25 ps        41 ps
+merge ``flush3_*``                          in    465 ps        431 ps                 25 ps        50 ps
+merge ``flushk_req``                        in    690 ps        656 ps                 25 ps        129 ps
+merge ``flushk_grant``                      out   680 ps        377 ps                 -10 ps       39 ps
+merge ``rst_n``                             in    680 ps        645 ps                 25 ps        348 ps
+merge ``tile_close_*``                      in    640 ps        607 ps                 25 ps        235 ps
+merge ``tile_free_*``                       out   320 ps        289 ps                 -10 ps       103 ps
+merge ``drain_*`` outputs                   out   410 ps        378 ps                 0 ps         36 ps
+merge ``drain_ready``                       in    400 ps        398 ps                 -10 ps       -2 ps
+merge ``scan_in*`` (functional mode)        in    570 ps        537 ps                 0 ps         2 ps
+merge ``scan_out*`` (functional mode)       out   450 ps        406 ps                 0 ps         71 ps
+==========================================  ====  ============  =====================  ===========  ===============
 
-In the shift mode every partition port has 3,000 ps for setup (3,050 ps on the merge's drain pins) and keeps its
-functional hold budget.
+The worst built figures are those of the release-1.0 layouts (flat timing, final layouts with extracted
+parasitics); the near part of the merge's flush ports 0 to 2 and the far bits' hold figure come from the same
+layouts timed with the split budgets. In the shift mode every partition port has 3,000 ps for setup, the scan
+ports 3,150 ps (the slice's own 3,000 ps at its scan ports and up to 112 ps of wire), the merge's drain pins
+3,150 ps, and each port keeps its functional hold budget.
 
-For an output the hold budget is the time after the clock edge that the outside needs the old value held, so the
-partition's clock-to-pin delay must be at least that much. For an input it is the earliest arrival that the
-partition may assume. The drain budgets add 50 ps for the east port strip to the slice's own port delays.
-Skew is left out of the hold budgets, and between a lane and the merge an output's -10 ps and an input's 25 ps
-leave a gap, because the wire lies in the top's channels and the top pads it with hold buffers where the two
-ends' clocks differ. At a split station ``flush_valid`` selects the half that each of the 144 data registers
-takes, so the station needs 31 ps of wire, about 65 ps of select tree, 63 ps for the AND and AO21 pair of the
-half select, 8 ps of setup and 30 ps of skew, 197 ps in all, well inside the lane's 480 ps. The budgets before
-the stations (210 ps in and 170 ps out for most groups) left every port group of both partitions between 258 and
-553 ps of slack at SS on the clean-rebuild layouts. Flat timing must confirm the estimates in this table, with the
-worst figure of each group over the four placements; a budget that does not hold is a listed miss. The tables
-below are generated from flat timing by ``make bus-tables`` on the final layouts of the release-1.0 run. Every
-bus segment meets setup and hold there, but 25 budget lines at SS in func take more outside than their budget, by up
-to 377 ps on the merge's ``flush0_`` inputs. The derivation's terms (95 ps of launch, 0.6 ps/um of repeated M6, 40 um of drops and 30 ps of
-skew) fall short of the built segments, and which of them is off has not yet been read from the paths. These are
-listed misses, not budgets to edit.
+For an output the hold budget is the least delay that the wire outside adds before the capturing register, so a
+more negative figure asks the partition to hold its output longer after the clock. For an input it is the earliest
+arrival that the partition may assume. ``drain_ready`` keeps only 2 ps of setup margin, since its path inside the
+merge had 10 ps to spare at 400 ps on the release-1.0 layout.
+
+Flat timing on the final layouts must show that each budget holds in every placement. The tables below are
+generated from flat timing by ``make bus-tables``; a budget that does not hold is a listed miss.
 
 .. include:: port_budgets.rst
 

@@ -517,9 +517,9 @@ dispatcher to ``u_merge`` (tile)           482 um      95 + 289 = 384 ps      ab
 The requests and grants keep their single-cycle wires across the lanes. The merge's grant comes from a register,
 but its clock-to-pin time must fit the budget that this segment leaves, and a station on the grant would cost a
 cycle of every grant interval. The second half of each station's row runs from the split station straight to the
-merge's input register, so the merge's ``flush0`` to ``flush2`` data inputs now have two budgets: cells 0 to 3 come
-from the join station a few microns away and set the hold budget, and cells 4 to 7 come 300 um from the split
-station and set the setup budget.
+merge's input register, so the merge's ``flush0`` to ``flush2`` data inputs have two budgets each: cells 0 to 3 come
+from the join station a few microns away and take a short setup and a short hold budget, and cells 4 to 7 come
+300 um from the split station and take a long setup and a long hold budget.
 
 The margin is what is left after the capturing register's setup (about 35 ps), 27 ps of uncertainty and 30 ps of
 skew. The first full pass missed these estimates by far (-101.5 ps on ``u_lane0``'s flush bus), because the global
@@ -529,11 +529,20 @@ budgets. The partition port budgets that follow from these segments are listed i
 Because the lane abstract is shared, its setup budget comes from the farthest placement of each bus and its hold
 budget from the nearest: ``u_lane3`` and ``u_lane0`` for ``vin_``, ``fill_`` and the returns to the top, and the
 reverse for ``flush_``. The first budgets were set before the slice was built and left every port group 258 to
-553 ps of slack on the first full pass. They now follow the positions of the built registers and stations with the
-figures above, 40 um for each drop to a pin and 30 ps of skew, so that the partitions keep for the slice what its
-wires need. Where a wire runs from a lane straight to the merge, the two budgets split the cycle: the lane keeps
-400 ps from its clock to its flush pins and the merge 200 ps to its grants. Flat timing across both levels with
-extracted parasitics reports the slack of each segment and replaces these estimates.
+553 ps of slack on the first full pass. The second set followed the positions of the built registers and stations
+with the figures above, and flat timing of the release-1.0 layouts showed that the built segments spend up to
+377 ps more outside the partitions than those figures, while every segment still met setup and hold. The budgets
+are now taken from the built segments themselves: the worst figure of each port group in that flat timing, with
+about 30 ps of setup and 10 ps of hold margin (Tislit-GRD integration notes, Partition port budgets). Where a wire
+runs from a lane straight to the merge, the two budgets split the cycle: the lane keeps 382 ps from its clock to
+its flush pins and the merge 202 ps to its grants. Flat timing across both levels with extracted parasitics reports
+the slack of each segment and whether each budget holds.
+
+The merge's pin order follows the buses. Left to itself, the pin placer spread each flush port over two groups of
+pins along the merge's west edge, so that the nets of three join stations crossed in the last micrometres before
+the edge, where the slice's detailed router left its metal-spacing markers (keepout record). Each flush port now
+keeps one band of the edge: port 2 from 2 to 25 um, port 0 from 25 to 48 um, port 3 from 48 to 78 um, facing the
+lane's flush pins (48 to 77 um), and port 1 from 78 to 103 um, with the clock, reset, tile and scan pins above.
 
 Segment slack
 ~~~~~~~~~~~~~

@@ -55,6 +55,9 @@ ROUTE_ENV_grd_slice := ROUTE_ADJUSTMENTS=0.0 ROUTE_PASSES=20 ROUTE_CONTINUE=1
 # must end clean. It once ended with one short at an SRAM pin after 30 passes.
 ROUTE_ENV_grd_lane := ROUTE_CONTINUE=1
 ECO_ENV_grd_slice := ECO_CONTINUE=1
+# The lane's repair keeps a 10% slew and capacitance margin: without it three pins came out at 322 to 324 ps
+# against 320 after extraction, on one BUFx2 net across the lane.
+ECO_ENV_grd_lane := ECO_SLEW_MARGIN=10
 
 build/%/route.hash: FORCE | build/%/cts.odb
 	@scripts/stamp.sh $@ "$(subst ",,$(call backend_env,$*)) $(ROUTE_ENV_$*)" build/$*/cts.hash flow/route.tcl

@@ -72,7 +72,13 @@ foreach inst [$block getInsts] {
 
 # Repair
 global_route -start_incremental
-repair_design
+# A level may repair slew and capacitance with a margin, for nets whose extracted slew comes out above the
+# estimate that the repair sees: the lane once ended 4 ps over 320 ps on a BUFx2 that drives ten loads over 84 um.
+if {[info exists ::env(ECO_SLEW_MARGIN)]} {
+  repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
+} else {
+  repair_design
+}
 # The setup margin covers the difference between the estimate on changed nets and their routed wires, which
 # left the lane 4.1 ps short with a margin of 10.
 repair_timing -setup -repair_tns 100 -setup_margin 25

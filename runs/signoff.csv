@@ -1,30 +1,30 @@
 name,figure,value
 grd_lane,bench_vis_per_kcycle,125
-grd_lane,cell_area_um2,3697.84
+grd_lane,cell_area_um2,3727.55
 grd_lane,core_area_um2,11007
 grd_lane,die_area_um2,11099.5
 grd_lane,excepted_endpoints,0
 grd_lane,exceptions,2
-grd_lane,hold_slack_ns,0.006647
+grd_lane,hold_slack_ns,-0.01925
 grd_lane,period_ns,0.909
-grd_lane,power_mw,31.3607
-grd_lane,setup_slack_ns,0.024845
+grd_lane,power_mw,31.3813
+grd_lane,setup_slack_ns,0.024042
 grd_lane,synth_cells,18576
 grd_lane,timed_endpoints,18692
-grd_lane,wire_length_um,230130
+grd_lane,wire_length_um,231416
 grd_merge,bench_vis_per_kcycle,125
-grd_merge,cell_area_um2,4212.09
+grd_merge,cell_area_um2,4214.13
 grd_merge,core_area_um2,17530.6
 grd_merge,die_area_um2,17678
 grd_merge,excepted_endpoints,0
 grd_merge,exceptions,2
-grd_merge,hold_slack_ns,0.002975
+grd_merge,hold_slack_ns,0.008591
 grd_merge,period_ns,0.909
-grd_merge,power_mw,55.6226
-grd_merge,setup_slack_ns,0.025566
+grd_merge,power_mw,55.8821
+grd_merge,setup_slack_ns,0.026712
 grd_merge,synth_cells,21594
 grd_merge,timed_endpoints,23322
-grd_merge,wire_length_um,279431
+grd_merge,wire_length_um,294893
 grd_slice,bench_vis_per_kcycle,125
 grd_slice,cell_area_um2,2279.01
 grd_slice,core_area_um2,95111.1

@@ -7,7 +7,8 @@ Those bits (144 to 287) come from the split stations, 300 um away, and the rest 
 so they take budgets of their own. Sign-off matches an entry's name as a plain name or with '*', so each bit gets an
 entry, and an entry with a plain name takes the bit from the port's general entry. The entries go between the two
 marker lines, which must stand before the general entries of the flush ports. The budgets are those of
-constraints/grd_merge.func.sdc, which this script reads back, so the two cannot drift apart.
+constraints/grd_merge.func.sdc and, for the shift mode, constraints/grd_merge.shift.sdc, which this script reads
+back, so that they cannot drift apart.
 """
 import pathlib
 import re
@@ -16,6 +17,7 @@ import sys
 BEGIN = "# BEGIN far flush bits, written by scripts/far_port_entries.py; do not edit by hand"
 END = "# END far flush bits"
 SDC = pathlib.Path("constraints/grd_merge.func.sdc")
+SHIFT_SDC = pathlib.Path("constraints/grd_merge.shift.sdc")
 
 
 def fail(message):
@@ -38,6 +40,15 @@ def budgets():
     return pairs, range(int(bits.group(1)), int(bits.group(2))), int(hold.group(1))
 
 
+def shift_budgets():
+    text = SHIFT_SDC.read_text()
+    setup = re.search(r"set_input_delay \{\*\}\$outside -max (\d+) \$from_neighbours", text)
+    hold = re.search(r"foreach port \{0 1 2\} \{\n.*?-min (\d+) \[get_ports \$far\]\n\}", text, re.S)
+    if not setup or not hold:
+        fail(f"{SHIFT_SDC}: no setup budget of the flush inputs or no loop over the far flush bits")
+    return int(setup.group(1)), int(hold.group(1))
+
+
 def main():
     if len(sys.argv) != 2:
         fail("usage: far_port_entries.py CONFIG")
@@ -46,11 +57,16 @@ def main():
     if lines.count(BEGIN) != 1 or lines.count(END) != 1 or lines.index(BEGIN) > lines.index(END):
         fail(f"{config} needs one '{BEGIN}' line and one '{END}' line after it")
     pairs, bits, hold = budgets()
+    shift_budget, shift_hold = shift_budgets()
     entries = []
     for port, budget in pairs:
         for bit in bits:
             entries += ["[[timing.port]]", f'name = "flush{port}_data[{bit}]"', 'modes = ["func"]',
                         f"input_ns = [{hold / 1000:g}, {budget / 1000:g}]", ""]
+    for port, _ in pairs:
+        for bit in bits:
+            entries += ["[[timing.port]]", f'name = "flush{port}_data[{bit}]"', 'modes = ["shift"]',
+                        f"input_ns = [{shift_hold / 1000:g}, {shift_budget / 1000:g}]", ""]
     start, end = lines.index(BEGIN), lines.index(END)
     lines[start + 1:end] = entries
     config.write_text("\n".join(lines))

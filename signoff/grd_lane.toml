@@ -76,6 +76,16 @@ input_ns = [0.0, 3.15]
 output_ns = [0.0, 3.15]
 
 [[timing.port]]
+name = "vin_credit"
+modes = ["shift"]
+output_ns = [-0.025, 3.0]
+
+[[timing.port]]
+name = "vin_release*"
+modes = ["shift"]
+output_ns = [-0.03, 3.0]
+
+[[timing.port]]
 name = "*"
 modes = ["shift"]
 input_ns = [0.025, 3.0]
