@@ -105,6 +105,21 @@ The first sign-off runs of these layouts failed:
 
 The change to ``flow/eco.tcl`` also reran the merge's ECO stage, whose settings are unchanged.
 
+Sign-off of the partitions
+--------------------------
+
+Both partitions as built at ``239722d``, each by a whole ``signoff run ... --record`` at 4 threads (the merge after
+its ECO stage had run again for the changed script, with the figures of its run before):
+
+=========  ==================  ===============================================================================
+Level      Verdict             Figures
+=========  ==================  ===============================================================================
+grd_lane   **SIGNOFF PASS**    setup +21.7 ps, hold +8.9 ps, clock-pin slew 39.0 ps, port skew 18.7 ps, IR 0.50%,
+           (28 passed)         utilization 60.0%, 24,414 placed cells, 31.4 mW, DRC 0, mutants 100 / 100
+grd_merge  **SIGNOFF PASS**    setup +26.7 ps, hold +8.6 ps, clock-pin slew 33.4 ps, IR 0.32%, utilization 56.5%,
+           (28 passed)         28,484 placed cells, 55.9 mW, DRC 0, mutants 96.7 / 100
+=========  ==================  ===============================================================================
+
 Slice on the first lane layout (stopped)
 ----------------------------------------
 

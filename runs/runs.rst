@@ -80,6 +80,15 @@ keepout             n/a         grd_slice    global route  +16.1      0         
 keepout             1606075     grd_slice    placement     +43.7      0           +28.8      n/a       n/a    75,125
 keepout             1606075     grd_slice    clock tree    +13.0      0           +17.7      n/a       n/a    75,729
 keepout             1606075     grd_slice    global route  +14.7      0           +11.0      0         43     75,737
+pin-bands           b160a45     grd_lane     placement     -12.0      -0.012      +24.8      0         n/a    6,108
+pin-bands           239722d     grd_lane     ECO, final    +21.7      0           +8.9       0         0      6,601
+pin-bands           239722d     grd_lane     sign-off      +21.7      0           +8.9       n/a       0      6,601
+pin-bands           b160a45     grd_merge    placement     -31.8      -0.168      +40.5      0         n/a    9,436
+pin-bands           b160a45     grd_merge    ECO, final    +26.7      0           +8.4       0         0      9,909
+pin-bands           239722d     grd_merge    sign-off      +26.7      0           +8.6       n/a       0      9,909
+pin-bands           b160a45     grd_slice    placement     +49.9      0           +28.8      n/a       n/a    75,129
+pin-bands           b160a45     grd_slice    clock tree    +36.5      0           +2.7       n/a       n/a    75,720
+pin-bands           b160a45     grd_slice    global route  +16.6      0           +10.3      0         0      75,727
 ==================  ==========  ===========  ============  =========  ==========  =========  ========  =====  ==========
 
 The slice's figures of the placement run are not meaningful: its partitions were timed from views written before their
@@ -88,7 +97,7 @@ clocks, which count each partition's insertion delay against the paths that leav
 route with the first pass's settings, which went on past it. Records of the runs that decided something: first-synthesis.rst,
 placement.rst, function-checks.rst, lane-route.rst, merge-route.rst, lane-signoff.rst, lane-rerun.rst,
 slice-trial.rst, slice-route.rst, signoff-first.rst, rtl-freeze.rst, clean-rebuild.rst, flush-stations.rst,
-lane-clock.rst, strip-trial.rst, strip-rebuild.rst, stack-pitch.rst, release-1.0.rst and keepout.rst. The flush-stations placement overflow is the placement stage's own estimate, and its global-route
+lane-clock.rst, strip-trial.rst, strip-rebuild.rst, stack-pitch.rst, release-1.0.rst, keepout.rst and pin-bands.rst. The flush-stations placement overflow is the placement stage's own estimate, and its global-route
 line is after repair, with the overflow of the route stage's global route; its final line skips the ECO stage. The route lines are after extraction. The
 slice-trial lines rest on trial views of the partitions and are estimates. The strip-trial line rests on the
 partitions' placement-stage abstracts and gives overflow and area only. The strip-rebuild slice lines at d51dd4e are its
@@ -99,3 +108,7 @@ The three-row lines are the stack-pitch record's three-cut layout; its "route on
 finished without its ECO stage (``ECO_SKIP_grd_slice=1`` in a scratch checkout) for a sign-off run of the layout
 and timing groups, and is no layout of the flow. The keepout lines' DRC column on the global-route line is the
 route stage's violation count; the line at n/a is a work tree between b188a3f and 1606075 (M7 not yet obstructed).
+The pin-bands slice lines are its first layout on the new partitions, with the lane before its ECO slew margin; the
+run was stopped in its ECO stage, and the DRC column of its global-route line is the route stage's violation count.
+The merge's lines at b160a45 were built again at 239722d (its ECO stage reran for the changed script) with the same
+figures.

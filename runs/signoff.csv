@@ -1,17 +1,17 @@
 name,figure,value
 grd_lane,bench_vis_per_kcycle,125
-grd_lane,cell_area_um2,3727.55
+grd_lane,cell_area_um2,3734.22
 grd_lane,core_area_um2,11007
 grd_lane,die_area_um2,11099.5
 grd_lane,excepted_endpoints,0
 grd_lane,exceptions,2
-grd_lane,hold_slack_ns,-0.01925
+grd_lane,hold_slack_ns,0.008933
 grd_lane,period_ns,0.909
-grd_lane,power_mw,31.3813
-grd_lane,setup_slack_ns,0.024042
+grd_lane,power_mw,31.3867
+grd_lane,setup_slack_ns,0.021748
 grd_lane,synth_cells,18576
 grd_lane,timed_endpoints,18692
-grd_lane,wire_length_um,231416
+grd_lane,wire_length_um,231346
 grd_merge,bench_vis_per_kcycle,125
 grd_merge,cell_area_um2,4214.13
 grd_merge,core_area_um2,17530.6
