@@ -138,3 +138,27 @@ detailed route violations              **0** (5 in the three-cut layout's route 
 
 The route stage ended clean for the first time since the stations went in: the pin bands removed the crossing at
 the merge's west side.
+
+Slice on the signed-off partitions
+----------------------------------
+
+The slice again from its placement, on the partitions as signed off above (``239722d``). Up to the clock tree its
+figures are those of the stopped run to the digit; the lane's new views moved global route's hold by 0.2 ps.
+
+=====================================  =================================
+Stage                                  WNS / TNS / hold (ps)
+=====================================  =================================
+placement                              +49.9 / 0 / +28.8
+clock tree                             +36.5 / 0 / +2.7
+global route, before repair            +7.8 / 0 / +1.1
+global route, after repair             +16.6 / 0 / +10.5 (no overflow at 0.0)
+detailed route violations              **0**, after 30 in its middle passes (2,944 s, 11.3 GB)
+=====================================  =================================
+
+``runs/slice_routing_pin_bands.png`` shows that routed database's M6 and M7 wires.
+
+Its ECO stage's extraction, before the repair, found 9 pins over the 320 ps slew limit at SS (``eco_extracted_drv.rpt``):
+six repeater inputs (``wire4642/A`` 385.1 ps, ``wire3477/A`` 367.0, ``wire4629/A`` 363.1, ``wire4644/A`` 350.2,
+``wire4345/A`` and ``wire4098/A`` 329.3) and three cell pins at 322.1 to 324.5 ps. The stage had not finished
+when this record was written, so the slice has no final layout, sign-off run or flat timing on these partitions
+here.

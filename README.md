@@ -54,9 +54,10 @@ Cells against the requirements' estimates, without fill and taps:
 | slice | 122,000 | 103,764 | 140,227 (release) |
 
 The locked cell limits are twice these estimates on purpose, because synthesis settings alone move the count by
-half. CI took 1,095 s on the last landing, against an aim of 20 minutes; `.ci/run` in a fresh clone with an empty
-`HOME` gave "ci: 10 passed, 0 failed" in 1,089 s at 4 threads on this machine, at `1606075`. CI now has eleven
-steps (the merge's far-bit budget entries were added at `b160a45`).
+half. CI took 1,327 s on the last landing, against an aim of 20 minutes. `.ci/run` in a fresh clone of `1e0e3de`
+with an empty `HOME` gave "ci: 11 passed, 0 failed" in 1,588 s at 4 threads on this machine, while the slice's
+route stage ran beside it at 8 threads; that is over the 20-minute aim, and it was not timed on an idle machine
+(the eleventh step, the merge's far-bit budget entries, came in at `b160a45`).
 
 ## Status
 
