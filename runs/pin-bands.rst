@@ -162,3 +162,29 @@ six repeater inputs (``wire4642/A`` 385.1 ps, ``wire3477/A`` 367.0, ``wire4629/A
 ``wire4345/A`` and ``wire4098/A`` 329.3) and three cell pins at 322.1 to 324.5 ps. The stage had not finished
 when this record was written, so the slice has no final layout, sign-off run or flat timing on these partitions
 here.
+
+Flat timing on the new partitions, slice at its route stage
+-----------------------------------------------------------
+
+Flat timing (``scripts/flat_timing.tcl``, all four corner and mode sessions, 3 threads each) on the signed-off
+partitions' final netlists and SPEF with the slice's netlist and SPEF of its route stage (``route.odb`` written
+as Verilog, ``route.spef`` from the ECO stage's extraction; scratch folder). This is not the slice's final layout:
+its ECO stage changes the top's repeaters and hold buffers.
+
+Every segment meets setup at SS in every placement, worst +127.3 ps (the flush of ``u_lane0`` into the merge;
++90.2 ps in the release), and hold at FF, worst +10.9 ps (``u_lane0``'s credit) and +18.0 ps (the flush of
+``u_lane1``); the scan segments meet both in the shift mode (worst +25.6 ps of hold at the merge). Four budget
+lines do not hold, in all 7 failing rows over the four sessions:
+
+==================================  =============  ========================  =====================================
+Port group                          Check          Worst outside / budget    Placement, sessions
+==================================  =============  ========================  =====================================
+lane ``flush_grant``                setup, SS      0.509 / 0.46 ns           ``u_lane0``, func
+lane ``vin_*``                      setup, SS      0.572 / 0.57 ns           ``u_lane3``, func
+lane ``vin_credit``                 hold           -0.032 / -0.025 ns        ``u_lane0``, SS and FF, both modes
+merge ``scan_in*``                  hold, FF       -0.007 / 0 ns             ``u_merge``, func
+==================================  =============  ========================  =====================================
+
+The grant to ``u_lane0`` takes 81 ps more outside than in the release layout (428 ps), and ``vin_credit`` 12 ps
+less of hold; neither has been read from its path yet. These are listed misses of the route-stage layout, not
+budgets to edit; the final layout's flat timing has to be run before the budgets can be judged.

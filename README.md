@@ -72,8 +72,8 @@ Closed since release 1.0:
   half (cells 4 to 7, from the split station) 750, 670 and 540 ps with 80 ps of hold and the near half 330 ps, since
   with one budget the merge padded the far half with hold buffers that its setup budget has no room for. Flat timing
   of the release-1.0 layouts against the new budgets passes every line. Both partitions were rebuilt and give
-  SIGNOFF PASS against them (pin-bands record; integration notes, Partition port budgets). Flat timing on the
-  new partitions and a finished slice has still to show that each budget holds there.
+  SIGNOFF PASS against them (pin-bands record; integration notes, Partition port budgets). On the new layouts four
+  budget lines still miss (see Open).
 - Routing markers at the merge's west side: the merge's pin placer had given each flush port two groups of pins, so
   three join stations' nets crossed at the side. Each port now keeps one band of the side, port 3 facing the
   lane's flush pins, and the slice's route stage on these partitions ended with 0 violations (5 before), the first
@@ -84,6 +84,11 @@ Closed since release 1.0:
 
 Open:
 
+- Port budgets on the new layouts: flat timing of the rebuilt partitions with the slice at its route stage (before
+  its ECO stage) meets every segment (setup worst +127.3 ps, hold worst +10.9 ps), but four budget lines do not
+  hold: the lane's `flush_grant` at `u_lane0` (0.509 ns outside against 0.46), its `vin_*` at `u_lane3` (0.572
+  against 0.57), its `vin_credit` hold at `u_lane0` (-0.032 against -0.025) and the merge's `scan_in` hold (-0.007
+  against 0) (pin-bands record, flat-timing pending row). Flat timing of a finished slice layout has not been run.
 - Slice sign-off: no whole sign-off run of a slice layout of main's flow. The last one is the release's (SIGNOFF
   FAIL on IR, with open routing and electrical rows).
 - Slice IR drop: main's three-cut stacks give 2.33% on `VDD` at `u_lane3` by sign-off's IR check on a routed
