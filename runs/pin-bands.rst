@@ -185,6 +185,11 @@ lane ``vin_credit``                 hold           -0.032 / -0.025 ns        ``u
 merge ``scan_in*``                  hold, FF       -0.007 / 0 ns             ``u_merge``, func
 ==================================  =============  ========================  =====================================
 
-The grant to ``u_lane0`` takes 81 ps more outside than in the release layout (428 ps), and ``vin_credit`` 12 ps
-less of hold; neither has been read from its path yet. These are listed misses of the route-stage layout, not
+The grant to ``u_lane0`` takes 81 ps more outside than in the release layout (428 ps). Its path (OpenSTA, same
+netlists and SPEF, SS) starts at the merge's grant register, whose clock arrives at 404.0 ps, while
+``u_lane0``'s grant register gets its clock at 294.5 ps: 110 ps of the 509 ps outside are the skew between the
+merge's and ``u_lane0``'s registers, which the budget, counted from the lane's mean arrival, charges to the wire.
+The wire itself, from the merge's output buffer (531.1 ps) to ``u_lane0``'s input buffer (882.8 ps), takes 352 ps
+through five repeaters, about 1 ps/um against the plan's 0.6. ``vin_credit``'s 12 ps less of hold has not been read
+from its path yet. These are listed misses of the route-stage layout, not
 budgets to edit; the final layout's flat timing has to be run before the budgets can be judged.
