@@ -88,7 +88,9 @@ Open:
   its ECO stage) meets every segment (setup worst +127.3 ps, hold worst +10.9 ps), but four budget lines do not
   hold: the lane's `flush_grant` at `u_lane0` (0.509 ns outside against 0.46), its `vin_*` at `u_lane3` (0.572
   against 0.57), its `vin_credit` hold at `u_lane0` (-0.032 against -0.025) and the merge's `scan_in` hold (-0.007
-  against 0) (pin-bands record, flat-timing pending row). Flat timing of a finished slice layout has not been run.
+  against 0) (pin-bands record, flat-timing pending row). Of the grant's 509 ps, 110 ps are clock skew between
+  the merge's grant register (clock at 404 ps) and `u_lane0`'s (294.5 ps), and its wire takes about 1 ps/um against
+  the plan's 0.6. Flat timing of a finished slice layout has not been run.
 - Slice sign-off: no whole sign-off run of a slice layout of main's flow. The last one is the release's (SIGNOFF
   FAIL on IR, with open routing and electrical rows).
 - Slice IR drop: main's three-cut stacks give 2.33% on `VDD` at `u_lane3` by sign-off's IR check on a routed
