@@ -21,8 +21,8 @@ and 2 routing markers.
 **Main is ahead of the release** by the three-cut grid stacks (`b97695c`), port budgets taken from the built
 segments, the merge's flush pins in one band a port, shift-mode hold budgets as in the functional mode and a 10%
 slew margin in the lane's ECO (`b160a45`, `239722d`). Both partitions were rebuilt on that flow and signed off
-again: **`grd_lane` and `grd_merge` give SIGNOFF PASS** (28 passed each, pin-bands record, at the commit that
-carries this README). The slice has no finished layout on these partitions yet, so its figures below are still
+again: **`grd_lane` and `grd_merge` give SIGNOFF PASS** (28 passed each, pin-bands record), built at `239722d`,
+whose flow and sources are those of every later commit up to the one that carries this README. The slice has no finished layout on these partitions yet, so its figures below are still
 the release run's. The Run column names the run of each figure; the records are in `runs/` (`runs/runs.rst` has
 the table). Power and IR rest on the SRAMs' typical-only Liberty and are estimates.
 
@@ -61,8 +61,9 @@ route stage ran beside it at 8 threads; that is over the 20-minute aim, and it w
 
 ## Status
 
-The figures above are as of the commit that carries this README for the partitions (pin-bands record) and of
-commit `da4a0c6` (release 1.0) for the slice.
+The partitions' figures above come from their layouts built at `239722d` (pin-bands record), the slice's from
+commit `da4a0c6` (release 1.0) unless a line names another run; the route-stage and flat-timing figures of the
+slice on the new partitions come from the pin-bands record at `239722d`'s flow.
 
 Closed since release 1.0:
 
