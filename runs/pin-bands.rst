@@ -155,13 +155,35 @@ global route, after repair             +16.6 / 0 / +10.5 (no overflow at 0.0)
 detailed route violations              **0**, after 30 in its middle passes (2,944 s, 11.3 GB)
 =====================================  =================================
 
-``runs/slice_routing_pin_bands.png`` shows that routed database's M6 and M7 wires.
+``runs/slice_routing_pin_bands.png`` shows the final layout's M6 and M7 wires.
 
 Its ECO stage's extraction, before the repair, found 9 pins over the 320 ps slew limit at SS (``eco_extracted_drv.rpt``):
 six repeater inputs (``wire4642/A`` 385.1 ps, ``wire3477/A`` 367.0, ``wire4629/A`` 363.1, ``wire4644/A`` 350.2,
-``wire4345/A`` and ``wire4098/A`` 329.3) and three cell pins at 322.1 to 324.5 ps. The stage had not finished
-when this record was written, so the slice has no final layout, sign-off run or flat timing on these partitions
-here.
+``wire4345/A`` and ``wire4098/A`` 329.3) and three cell pins at 322.1 to 324.5 ps. The ECO stage (about 38 minutes) then
+gave:
+
+=====================================  =================================
+Stage                                  WNS / TNS / hold (ps)
+=====================================  =================================
+ECO, extracted, before repair          +32.5 / 0 / +6.3
+ECO, after repair (estimated)          +32.5 / 0 / +10.9; 14 cells added, 28 nets routed again
+ECO, detailed route violations         **0**
+final (extracted)                      +33.6 / 0 / +10.6; 15,453 top cells without fill and taps
+=====================================  =================================
+
+This is the first finished slice layout of main's flow on the signed-off partitions. It has no whole sign-off
+run in this record. Sign-off with ``--only routing,electrical,slack,clocks`` (14 threads, 257 s, verdict FAIL
+since the run left checks out and one row was stale) gave:
+
+- ``slack`` PASS (39 of 39): setup +33.6 ps, hold +10.6 ps, by the partitions' Liberty views.
+- ``clocks`` PASS (16 of 16): clock-pin slew 45.7 ps, port skew 18.5 ps.
+- ``routing``: every rule item passed, 0 router violations; the check failed only on the pending row of the
+  markers ("nothing fails under the pending row grd_slice:routing:*: remove the row"), which is removed with this
+  record. The markers at the merge's west side are gone.
+- ``electrical`` OPEN on its pending row: 2 pins over 320 ps at SS, ``wire4263/A`` 342.0 ps and ``wire3549/A``
+  321.0 ps, 1 at TT (320.8 ps).
+
+Not run on this layout: IR, DRC, LVS, power, the function groups and ``levels``; no whole sign-off run.
 
 Flat timing on the new partitions, slice at its route stage
 -----------------------------------------------------------

@@ -77,9 +77,11 @@ Closed since release 1.0:
   budget lines still miss (see Open).
 - Routing markers at the merge's west side: the merge's pin placer had given each flush port two groups of pins, so
   three join stations' nets crossed at the side. Each port now keeps one band of the side, port 3 facing the
-  lane's flush pins, and the slice's route stage on these partitions ended with 0 violations (5 before), the first
-  clean route stage since the stations went in (pin-bands record). A finished slice layout and its sign-off have
-  still to confirm it.
+  lane's flush pins. The slice's route and ECO stages on these partitions ended with 0 violations (5 before), and
+  sign-off's routing check on that final layout passed every rule item (pin-bands record, a run with
+  `--only routing,electrical,slack,clocks`); the pending row is removed.
+- The slice's first finished layout on the new partitions: setup +33.6 ps and hold +10.6 ps by sign-off's slack
+  check, clock-pin slew 45.7 ps and port skew 18.5 ps by its clock check (same partial run).
 - The lane's slew: its first layout on the new budgets had three pins 2 to 4 ps over 320 ps on one `BUFx2` net,
   which the ECO repair saw below the limit; the lane's ECO now keeps a 10% slew and capacitance margin.
 
@@ -93,12 +95,13 @@ Open:
   the merge's grant register (clock at 404 ps) and `u_lane0`'s (294.5 ps), and its wire takes about 1 ps/um against
   the plan's 0.6. Flat timing of a finished slice layout has not been run.
 - Slice sign-off: no whole sign-off run of a slice layout of main's flow. The last one is the release's (SIGNOFF
-  FAIL on IR, with open routing and electrical rows).
+  FAIL on IR, with open routing and electrical rows). The pin-bands layout has had routing, electrical, slack and
+  clocks only; its IR, DRC, LVS and the rest have not been run.
 - Slice IR drop: main's three-cut stacks give 2.33% on `VDD` at `u_lane3` by sign-off's IR check on a routed
   database without its ECO stage (keepout record), within the 2.4% limit by 0.07 points; the release layout drops
   2.57%.
-- Slice electrical: 2 pins over the 320 ps slew limit at SS in the release (worst 348.8 ps), on crossings that the
-  global router takes round vertically where the M6 rows over the lanes are full (pending row). A 20% slew margin
+- Slice electrical: 2 pins over the 320 ps slew limit at SS in the pin-bands layout (worst 342.0 ps; release 348.8
+  ps), on crossings that the global router takes round vertically where the M6 rows over the lanes are full (pending row). A 20% slew margin
   in the slice's ECO repair stopped that stage in detailed placement (DPL-0036, keepout record).
 - The slice's route at 8 threads does not repeat exactly: two runs on the same inputs ended their route stage with
   8 and 5 violations, from the same placement and clock tree.
