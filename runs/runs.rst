@@ -89,6 +89,9 @@ pin-bands           239722d     grd_merge    sign-off      +26.7      0         
 pin-bands           b160a45     grd_slice    placement     +49.9      0           +28.8      n/a       n/a    75,129
 pin-bands           b160a45     grd_slice    clock tree    +36.5      0           +2.7       n/a       n/a    75,720
 pin-bands           b160a45     grd_slice    global route  +16.6      0           +10.3      0         0      75,727
+pin-bands           239722d     grd_slice    global route  +16.6      0           +10.5      0         0      75,723
+pin-bands           239722d     grd_slice    ECO, final    +33.6      0           +10.6      0         0      75,725
+pin-bands           b311b72     grd_slice    sign-off      +33.6      0           +10.6      n/a       n/a    75,725
 ==================  ==========  ===========  ============  =========  ==========  =========  ========  =====  ==========
 
 The slice's figures of the placement run are not meaningful: its partitions were timed from views written before their
@@ -108,7 +111,9 @@ The three-row lines are the stack-pitch record's three-cut layout; its "route on
 finished without its ECO stage (``ECO_SKIP_grd_slice=1`` in a scratch checkout) for a sign-off run of the layout
 and timing groups, and is no layout of the flow. The keepout lines' DRC column on the global-route line is the
 route stage's violation count; the line at n/a is a work tree between b188a3f and 1606075 (M7 not yet obstructed).
-The pin-bands slice lines are its first layout on the new partitions, with the lane before its ECO slew margin; the
-run was stopped in its ECO stage, and the DRC column of its global-route line is the route stage's violation count.
+The pin-bands slice lines at b160a45 are its first layout on the new partitions, with the lane before its ECO slew
+margin, stopped in its ECO stage; those at 239722d are the finished layout on the signed-off partitions. The DRC
+column of their global-route lines is the route stage's violation count. The slice's sign-off line is a run of
+routing, electrical, slack and clocks only.
 The merge's lines at b160a45 were built again at 239722d (its ECO stage reran for the changed script) with the same
 figures.
