@@ -91,7 +91,7 @@ pin-bands           b160a45     grd_slice    clock tree    +36.5      0         
 pin-bands           b160a45     grd_slice    global route  +16.6      0           +10.3      0         0      75,727
 pin-bands           239722d     grd_slice    global route  +16.6      0           +10.5      0         0      75,723
 pin-bands           239722d     grd_slice    ECO, final    +33.6      0           +10.6      0         0      75,725
-pin-bands           b311b72     grd_slice    sign-off      +33.6      0           +10.6      n/a       n/a    75,725
+pin-bands           649fc72     grd_slice    sign-off      +33.6      0           +10.6      n/a       n/a    75,725
 ==================  ==========  ===========  ============  =========  ==========  =========  ========  =====  ==========
 
 The slice's figures of the placement run are not meaningful: its partitions were timed from views written before their
