@@ -33,16 +33,19 @@ set outside [at_mean_arrival clk]
 # budget is now the worst delay outside the lane over its four placements in that flat timing, the setup figure at
 # SS from the farthest placement and the hold figure, the earliest at SS or FF, from the nearest, with 24 to 36 ps
 # of margin for setup and 8 to 10 ps for hold, rounded to 10 ps. A wire between the lane and the merge has a partition at each end, and the
-# lane keeps 382 ps from its clock to its flush pins.
+# lane keeps 382 ps from its clock to its flush pins. Flat timing of the finished pin-bands layouts (lanes and
+# merge at 239722d) exceeded or reached three of them, which are derived again from that run in the same way
+# (marked *): the grant to u_lane0 by 48 ps (110 ps of its 508 are the skew between the merge's grant register
+# and u_lane0's registers), the credit's hold at u_lane0 by 8 ps, the flush outputs' hold with no margin left.
 #
 #   Ports                      Worst outside, setup (placement)   Budget   Worst outside, hold (placement)   Budget
 #   fill_                      656 ps (u_lane3)                    680      51 ps (u_lane0)                   25
 #   vin_                       534 ps (u_lane3)                    570      56 ps (u_lane0)                   25
 #   rst_n                      518 ps (u_lane3)                    550      57 ps (u_lane0)                   25
-#   vin_credit                 369 ps (u_lane3)                    400     -15 ps (u_lane0)                  -25
+#   vin_credit                 369 ps (u_lane3)                    400     -33 ps (u_lane0) *                -50
 #   vin_release                382 ps (u_lane3)                    410     -20 ps (u_lane0)                  -30
-#   flush_ (outputs)           473 ps (u_lane0)                    500     -62 ps (u_lane2)                  -70
-#   flush_grant                428 ps (u_lane0)                    460      50 ps (u_lane3)                   25
+#   flush_ (outputs)           473 ps (u_lane0)                    500     -70 ps (u_lane1) *                -80
+#   flush_grant                508 ps (u_lane0) *                  540      50 ps (u_lane3)                   25
 #   scan_in                    559 ps (u_lane0)                    590       5 ps (u_lane1)                    0
 #   scan_out                   397 ps (u_lane2)                    450      44 ps (u_lane0)                    0
 #
@@ -60,16 +63,16 @@ set_input_delay {*}$outside -min 25 $from_top
 
 # Credits and releases to the top
 set_output_delay {*}$outside -max 400 [get_ports vin_credit]
-set_output_delay {*}$outside -min -25 [get_ports vin_credit]
+set_output_delay {*}$outside -min -50 [get_ports vin_credit]
 set_output_delay {*}$outside -max 410 [get_ports vin_release*]
 set_output_delay {*}$outside -min -30 [get_ports vin_release*]
 
 # Flush bus to its split station, or to the merge from lane 3, and the request to the merge
 set flush_outputs [get_ports {flush_req flush_valid flush_data* flush_origin* flush_row* flush_buffer}]
 set_output_delay {*}$outside -max 500 $flush_outputs
-set_output_delay {*}$outside -min -70 $flush_outputs
+set_output_delay {*}$outside -min -80 $flush_outputs
 
-set_input_delay {*}$outside -max 460 [get_ports flush_grant]
+set_input_delay {*}$outside -max 540 [get_ports flush_grant]
 set_input_delay {*}$outside -min 25 [get_ports flush_grant]
 
 # Scan data is unused in functional mode, so these budgets only keep the ports timed.

@@ -39,8 +39,8 @@ set_input_delay {*}$outside -min 25 $from_neighbours
 set to_neighbours [get_ports {vin_credit vin_release* flush_req flush_valid flush_data* flush_origin* flush_row*
   flush_buffer}]
 set_output_delay {*}$outside -max 3000 $to_neighbours
-set_output_delay {*}$outside -min -70 [get_ports {flush_req flush_valid flush_data* flush_origin* flush_row* flush_buffer}]
-set_output_delay {*}$outside -min -25 [get_ports vin_credit]
+set_output_delay {*}$outside -min -80 [get_ports {flush_req flush_valid flush_data* flush_origin* flush_row* flush_buffer}]
+set_output_delay {*}$outside -min -50 [get_ports vin_credit]
 set_output_delay {*}$outside -min -30 [get_ports vin_release*]
 
 set_input_delay {*}$outside -max 3150 [get_ports scan_in*]

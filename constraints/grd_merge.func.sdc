@@ -40,6 +40,9 @@ set outside [at_mean_arrival clk]
 # part the port's worst setup figure and a hold budget of 80 ps, which its repeated wire exceeds, and the near part
 # the first derivation's 330 ps (join station clock-to-output, 40 um and skew) and 25 ps. Flat timing of the
 # release-1.0 layouts gave the worst of each whole port only, so the near part's figure comes with the next run.
+# Flat timing of the finished pin-bands layouts (lanes and merge at 239722d) exceeded or reached two of them,
+# which are derived again from that run in the same way (marked *): the scan inputs' hold by 7 ps, and
+# drain_ready, which takes the slice's own budget at its port, with 2 ps of margin in both runs.
 #
 #   Ports                      Worst outside, setup   Budget   Worst outside, hold   Budget
 #   flush0_ cells 4 to 7       707 ps                  750       50 ps (whole port)   80
@@ -53,8 +56,8 @@ set outside [at_mean_arrival clk]
 #   tile_close_                607 ps                  640      235 ps                25
 #   tile_free_                 289 ps                  320      103 ps               -10
 #   drain_ (out)               378 ps                  410       36 ps                 0
-#   drain_ready                398 ps                  400       -2 ps               -10
-#   scan_in                    537 ps                  570        2 ps                 0
+#   drain_ready                398 ps *                430       -7 ps *             -20
+#   scan_in                    537 ps                  570       -7 ps *             -20
 #   scan_out                   406 ps                  450       71 ps                 0
 
 # Flush buses from the lanes and their stations
@@ -88,11 +91,11 @@ set_output_delay {*}$outside -min -10 $to_top
 # Drain link to the east edge
 set_output_delay {*}$outside -max 410 [get_ports {drain_valid drain_data* drain_last}]
 set_output_delay {*}$outside -min 0 [get_ports {drain_valid drain_data* drain_last}]
-set_input_delay {*}$outside -max 400 [get_ports drain_ready]
-set_input_delay {*}$outside -min -10 [get_ports drain_ready]
+set_input_delay {*}$outside -max 430 [get_ports drain_ready]
+set_input_delay {*}$outside -min -20 [get_ports drain_ready]
 
 # Scan data is unused in functional mode, so these budgets only keep the ports timed.
 set_input_delay {*}$outside -max 570 [get_ports scan_in*]
-set_input_delay {*}$outside -min 0 [get_ports scan_in*]
+set_input_delay {*}$outside -min -20 [get_ports scan_in*]
 set_output_delay {*}$outside -max 450 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]

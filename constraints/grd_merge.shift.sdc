@@ -48,10 +48,11 @@ set_output_delay {*}$outside -max 3000 $to_neighbours
 set_output_delay {*}$outside -min -10 $to_neighbours
 
 # The slice gives its drain and scan ports 3,000 ps, and its wires add the rest: up to 3,104 ps at the merge's
-# scan pins and 3,071 ps at drain_ready in flat timing of the release-1.0 layouts, taken as 3,150.
+# scan pins and 3,071 ps at drain_ready in flat timing of the release-1.0 layouts, taken as 3,150. Their hold
+# budget is the functional one.
 set from_outside [get_ports {drain_ready scan_in*}]
 set_input_delay {*}$outside -max 3150 $from_outside
-set_input_delay {*}$outside -min 0 $from_outside
+set_input_delay {*}$outside -min -20 $from_outside
 
 set to_outside [get_ports {drain_valid drain_data* drain_last scan_out*}]
 set_output_delay {*}$outside -max 3150 $to_outside

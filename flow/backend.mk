@@ -54,10 +54,13 @@ ROUTE_ENV_grd_slice := ROUTE_ADJUSTMENTS=0.0 ROUTE_PASSES=20 ROUTE_CONTINUE=1
 # The lane's route stage passes its last violations to the ECO stage, which routes every signal net again and
 # must end clean. It once ended with one short at an SRAM pin after 30 passes.
 ROUTE_ENV_grd_lane := ROUTE_CONTINUE=1
-ECO_ENV_grd_slice := ECO_CONTINUE=1
 # The lane's repair keeps a 10% slew and capacitance margin: without it three pins came out at 322 to 324 ps
 # against 320 after extraction, on one BUFx2 net across the lane.
 ECO_ENV_grd_lane := ECO_SLEW_MARGIN=10
+# The slice's too. Without it, two repeater inputs read 301 and 295 ps on the routed wires and 342 and 321 ps
+# once the ECO's detailed route had routed them again (about the same capacitance, more resistance). With 10% its repair
+# buffers 25 nets and every new cell finds a site; with 20% one of 141 did not (DPL-0036).
+ECO_ENV_grd_slice := ECO_CONTINUE=1 ECO_SLEW_MARGIN=10
 
 build/%/route.hash: FORCE | build/%/cts.odb
 	@scripts/stamp.sh $@ "$(subst ",,$(call backend_env,$*)) $(ROUTE_ENV_$*)" build/$*/cts.hash flow/route.tcl

@@ -31,7 +31,7 @@ name = "fakeram7_256x256"
 [[timing.port]]
 name = "vin_credit"
 modes = ["func"]
-output_ns = [-0.025, 0.4]
+output_ns = [-0.05, 0.4]
 
 [[timing.port]]
 name = "vin_release*"
@@ -56,12 +56,12 @@ input_ns = [0.025, 0.55]
 [[timing.port]]
 name = "flush_grant"
 modes = ["func"]
-input_ns = [0.025, 0.46]
+input_ns = [0.025, 0.54]
 
 [[timing.port]]
 name = "flush_*"
 modes = ["func"]
-output_ns = [-0.07, 0.5]
+output_ns = [-0.08, 0.5]
 
 [[timing.port]]
 name = "scan_*"
@@ -78,7 +78,7 @@ output_ns = [0.0, 3.15]
 [[timing.port]]
 name = "vin_credit"
 modes = ["shift"]
-output_ns = [-0.025, 3.0]
+output_ns = [-0.05, 3.0]
 
 [[timing.port]]
 name = "vin_release*"
@@ -89,4 +89,4 @@ output_ns = [-0.03, 3.0]
 name = "*"
 modes = ["shift"]
 input_ns = [0.025, 3.0]
-output_ns = [-0.07, 3.0]
+output_ns = [-0.08, 3.0]
