@@ -92,6 +92,7 @@ pin-bands           b160a45     grd_slice    global route  +16.6      0         
 pin-bands           239722d     grd_slice    global route  +16.6      0           +10.5      0         0      75,723
 pin-bands           239722d     grd_slice    ECO, final    +33.6      0           +10.6      0         0      75,725
 pin-bands           649fc72     grd_slice    sign-off      +33.6      0           +10.6      n/a       n/a    75,725
+rederive            cf904c4     grd_slice    sign-off      +33.6      0           +10.6      n/a       0      75,725
 ==================  ==========  ===========  ============  =========  ==========  =========  ========  =====  ==========
 
 The slice's figures of the placement run are not meaningful: its partitions were timed from views written before their
@@ -100,7 +101,7 @@ clocks, which count each partition's insertion delay against the paths that leav
 route with the first pass's settings, which went on past it. Records of the runs that decided something: first-synthesis.rst,
 placement.rst, function-checks.rst, lane-route.rst, merge-route.rst, lane-signoff.rst, lane-rerun.rst,
 slice-trial.rst, slice-route.rst, signoff-first.rst, rtl-freeze.rst, clean-rebuild.rst, flush-stations.rst,
-lane-clock.rst, strip-trial.rst, strip-rebuild.rst, stack-pitch.rst, release-1.0.rst, keepout.rst and pin-bands.rst. The flush-stations placement overflow is the placement stage's own estimate, and its global-route
+lane-clock.rst, strip-trial.rst, strip-rebuild.rst, stack-pitch.rst, release-1.0.rst, keepout.rst, pin-bands.rst and rederive.rst. The flush-stations placement overflow is the placement stage's own estimate, and its global-route
 line is after repair, with the overflow of the route stage's global route; its final line skips the ECO stage. The route lines are after extraction. The
 slice-trial lines rest on trial views of the partitions and are estimates. The strip-trial line rests on the
 partitions' placement-stage abstracts and gives overflow and area only. The strip-rebuild slice lines at d51dd4e are its
@@ -114,6 +115,7 @@ route stage's violation count; the line at n/a is a work tree between b188a3f an
 The pin-bands slice lines at b160a45 are its first layout on the new partitions, with the lane before its ECO slew
 margin, stopped in its ECO stage; those at 239722d are the finished layout on the signed-off partitions. The DRC
 column of their global-route lines is the route stage's violation count. The slice's sign-off line is a run of
-routing, electrical, slack and clocks only.
+routing, electrical, slack and clocks only. The rederive line at cf904c4 is a whole sign-off run of that same
+layout (SIGNOFF OPEN on the two pending slew pins; DRC on the check's 202 sampled windows).
 The merge's lines at b160a45 were built again at 239722d (its ECO stage reran for the changed script) with the same
 figures.

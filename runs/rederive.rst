@@ -1,0 +1,89 @@
+Whole sign-off of the pin-bands slice, and five budgets derived again
+=====================================================================
+
+Runs: the finished pin-bands slice (layout of the pin-bands record, partitions and slice built at ``239722d``),
+judged by a whole ``signoff run signoff/grd_slice.toml -j 8 --record`` and by flat timing in all four sessions;
+then both partitions and the slice built again from ``cf904c4`` at the pinned thread counts (partitions 4, slice 8).
+Figures from the sign-off log, ``build/*/reports/*.summary`` and the flat-timing tables.
+
+Whole sign-off of the pin-bands slice
+-------------------------------------
+
+The first whole sign-off run of a slice layout of main's flow (its run before was of routing, electrical, slack and
+clocks only), at ``cf904c4``, whose flow and sources for this layout are those of ``239722d``, in a scratch output
+folder; its figures went to ``runs/signoff.csv``::
+
+    SIGNOFF OPEN grd_slice (not signed off): 28 passed; open: electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+- **electrical** is open on its pending row alone: ``slew/func/SS`` 2 pins over, ``wire4263/A`` 0.342 ns and
+  ``wire3549/A`` 0.321 ns, and at TT ``wire4263/A`` 0.3208 ns.
+- **drc** passed (3 of 3 items, 3,373 s). The check ran the deck on 202 of the die's 1,008 windows, which is its
+  own sampling ("--seed draws others"); the other windows were not run.
+- **ir** passed: the drop read from the check's instance voltages is 16.4 mV on ``VDD`` (2.34% of 0.7 V, against
+  2.4%) and 13.5 mV on ``VSS`` (1.93%), at the 42 points of the assumed bump map (maps
+  ``slice_ir_vdd_pin_bands.png``, ``slice_ir_vss_pin_bands.png``, from ``scripts/ir_map.py``). The margin on ``VDD``
+  is 0.06 points.
+- **lvs** passed (7 of 7): the kit has no LVS deck, so the check traced the GDS's metal and vias to the cells' pins
+  and extracted no device; the partitions were traced to their pins and not checked inside.
+- slack (setup +33.6 ps, hold +10.6 ps), clocks, routing, grid, levels, gatesim, bench, coverage, mutants and the
+  rest passed; power 222.8 mW at the check's corner.
+
+Flat timing of the finished pin-bands layouts
+---------------------------------------------
+
+All four sessions (SS and FF, functional and shift) on the final netlists and SPEF of the three levels. Every bus
+segment meets setup and hold. Three budget lines miss, in six rows (the route-stage layout had four lines; ``vin_*``
+at ``u_lane3`` now holds with 45 ps):
+
+==================================  =============  ========================  =====================================
+Port group                          Check          Worst outside / budget    Placement, sessions
+==================================  =============  ========================  =====================================
+lane ``flush_grant``                setup, SS      0.508 / 0.46 ns           ``u_lane0``, func
+lane ``vin_credit``                 hold           -0.033 / -0.025 ns        ``u_lane0``, SS and FF, both modes
+merge ``scan_*`` (inputs)           hold, FF       -0.007 / 0 ns             ``u_merge``, func
+==================================  =============  ========================  =====================================
+
+Two more lines hold with no margin: the lane's flush outputs' hold at -0.070 against -0.07 (``u_lane1``, shift SS)
+and the merge's ``drain_ready`` at 0.398 against 0.40 ns (the slice's own budget at its port, 2 ps of margin as in
+release 1.0).
+
+The grant line's cause is read in the pin-bands record: 110 ps of the 508 ps outside are the skew between the
+merge's grant register (clock at 404.0 ps) and ``u_lane0``'s registers, and the wire takes about 1 ps/um over the
+four lanes. The budgets were derived once from the release-1.0 layouts, and the pin bands moved the merge's pins
+after that, so the five lines above take the figures of this run in the same way (worst outside over the four
+placements, about 30 ps of setup and 10 ps of hold margin, rounded to 10 ps):
+
+=================================  ==================  ===============
+Budget                             Was                 Now
+=================================  ==================  ===============
+lane ``flush_grant`` setup         0.46 ns             0.54 ns
+lane ``vin_credit`` hold           -0.025 ns           -0.05 ns
+lane ``flush_*`` outputs hold      -0.07 ns            -0.08 ns
+merge ``drain_ready``              0.40 / -0.01 ns     0.43 / -0.02 ns
+merge ``scan_in*`` hold            0 ns                -0.02 ns
+=================================  ==================  ===============
+
+Against the partitions' layouts of ``239722d``, the new figures leave 192 ps (grant setup), 16 ps (credit hold at
+FF) and 3 ps (flush hold at FF) in the lane, and 28 and 3 ps at ``drain_ready`` in the merge (OpenROAD on each final
+database, SS for setup and FF for hold); the merge's scan inputs at -0.02 ns need about 10 ps more hold. The
+changed constraints change each partition's placement stage, so both are built again.
+
+Slew margin in the slice's ECO
+------------------------------
+
+The two slew pins were read on the routed database and on the finished one (OpenROAD, SS, each database's own
+SPEF):
+
+================  ==============================  =========================  ==========================
+Pin               Net                             Routed (before the ECO)    Finished
+================  ==============================  =========================  ==========================
+``wire4263/A``    BUFx5 to BUFx4f, 88 um           301.2 ps (43.5 fF wire)    342.0 ps (43.0 fF)
+``wire3549/A``    BUFx24 to BUFx16f and a lane    295.3 ps (37.0 fF wire)    321.0 ps (41.9 fF)
+================  ==============================  =========================  ==========================
+
+Both were under the limit on the routed wires, which the ECO stage repairs from, and went over when its detailed
+route routed every signal net again, the first with the same capacitance on more resistance. The repair's 10% slew
+margin (the lane's) takes both into its reach. A trial of that repair on the routed database (scratch folder, up to
+detailed placement) buffered 25 nets and resized one cell, and detailed placement placed every new cell (largest
+move 41.9 um); the 20% margin of the keepout record had placed 141 buffers and failed on one (DPL-0036). The slice's
+ECO stage now runs with the 10% margin (``cf904c4``).
