@@ -87,3 +87,50 @@ margin (the lane's) takes both into its reach. A trial of that repair on the rou
 detailed placement) buffered 25 nets and resized one cell, and detailed placement placed every new cell (largest
 move 41.9 um); the 20% margin of the keepout record had placed 141 buffers and failed on one (DPL-0036). The slice's
 ECO stage now runs with the 10% margin (``cf904c4``).
+
+Partitions on the new budgets
+-----------------------------
+
+Both partitions again from their placement stage (synthesis and floorplan unchanged), at 4 threads each, side by
+side in a scratch work tree of ``cf904c4`` whose build folder then became this machine's build folder:
+
+=========  =============================  ==================  ==================
+Level      Stage                          grd_lane            grd_merge
+=========  =============================  ==================  ==================
+placement  WNS / TNS / hold (ps)          -12.0 / -12 / +14.8  -38.2 / -1,126 / +20.7
+clock      WNS / hold (ps)                +1.1 / +4.8         +3.3 / +4.9
+global     before / after repair (ps)     -95.7 / +18.6       -20.7 / +14.1
+route      detailed-route violations      0                   0
+ECO        extracted WNS / hold (ps)      -6.5 / +1.8         -11.2 / -2.3
+ECO        cells added / resized          144 / 7             126 / 27
+final      WNS / hold (ps)                +32.9 / +9.2        +8.5 / +8.2
+final      cells without fill and taps    24,311              28,350
+=========  =============================  ==================  ==================
+
+The merge's placement TNS grew from -168 to -1,126 ps over the layout of ``239722d`` (WNS -31.8 to -38.2 ps, within
+the 45 ps that the specification allows at placement), and its final setup slack fell from +26.7 to +8.5 ps; the
+paths that bind are inside the merge (``row_write`` into the cleared-row flags). The budgets that changed are its
+scan inputs' hold and ``drain_ready``, and which of the placer's and repair's choices moved the rest was not read.
+
+Each was signed off by a whole ``signoff run signoff/LEVEL.toml --record`` from this repository's folder (the
+lane at 4 threads, the merge at 3 beside the slice's build)::
+
+    SIGNOFF PASS grd_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS grd_merge: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+=========  ==================  ==================
+Figure     grd_lane            grd_merge
+=========  ==================  ==================
+Setup      +32.9 ps            +8.5 ps
+Hold       +9.2 ps             +8.2 ps
+IR drop    0.51% (VDD)         0.34% (VDD)
+Clock      35.5 ps slew,       30.6 ps slew,
+           11.5 ps port skew   30.4 ps port skew
+Util.      59.9%               56.5%
+Power      31.4 mW             55.8 mW
+=========  ==================  ==================
+
+Scan shift on both final databases passed: the lane's 5 chains and the merge's 6 (``scripts/scan_shift.sh``).
+
+A first lane sign-off run started from the scratch work tree could not compare the locked limits there, and was
+stopped; both runs above started from the repository's own folder, where the lock check passed.

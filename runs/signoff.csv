@@ -1,30 +1,30 @@
 name,figure,value
 grd_lane,bench_vis_per_kcycle,125
-grd_lane,cell_area_um2,3734.22
+grd_lane,cell_area_um2,3726.9
 grd_lane,core_area_um2,11007
 grd_lane,die_area_um2,11099.5
 grd_lane,excepted_endpoints,0
 grd_lane,exceptions,2
-grd_lane,hold_slack_ns,0.008933
+grd_lane,hold_slack_ns,0.009215
 grd_lane,period_ns,0.909
-grd_lane,power_mw,31.3867
-grd_lane,setup_slack_ns,0.021748
+grd_lane,power_mw,31.3671
+grd_lane,setup_slack_ns,0.032923
 grd_lane,synth_cells,18576
 grd_lane,timed_endpoints,18692
-grd_lane,wire_length_um,231346
+grd_lane,wire_length_um,231708
 grd_merge,bench_vis_per_kcycle,125
-grd_merge,cell_area_um2,4214.13
+grd_merge,cell_area_um2,4204.22
 grd_merge,core_area_um2,17530.6
 grd_merge,die_area_um2,17678
 grd_merge,excepted_endpoints,0
 grd_merge,exceptions,2
-grd_merge,hold_slack_ns,0.008591
+grd_merge,hold_slack_ns,0.008219
 grd_merge,period_ns,0.909
-grd_merge,power_mw,55.8821
-grd_merge,setup_slack_ns,0.026712
+grd_merge,power_mw,55.8469
+grd_merge,setup_slack_ns,0.008478
 grd_merge,synth_cells,21594
 grd_merge,timed_endpoints,23322
-grd_merge,wire_length_um,294893
+grd_merge,wire_length_um,294635
 grd_slice,bench_vis_per_kcycle,125
 grd_slice,cell_area_um2,2250.87
 grd_slice,core_area_um2,95111.1
