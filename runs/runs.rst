@@ -93,6 +93,15 @@ pin-bands           239722d     grd_slice    global route  +16.6      0         
 pin-bands           239722d     grd_slice    ECO, final    +33.6      0           +10.6      0         0      75,725
 pin-bands           649fc72     grd_slice    sign-off      +33.6      0           +10.6      n/a       n/a    75,725
 rederive            cf904c4     grd_slice    sign-off      +33.6      0           +10.6      n/a       0      75,725
+rederive            cf904c4     grd_lane     placement     -12.0      -0.012      +14.8      0         n/a    6,108
+rederive            cf904c4     grd_lane     ECO, final    +32.9      0           +9.2       0         0      6,594
+rederive            cf904c4     grd_lane     sign-off      +32.9      0           +9.2       n/a       0      6,594
+rederive            cf904c4     grd_merge    placement     -38.2      -1.126      +20.7      0         n/a    9,436
+rederive            cf904c4     grd_merge    ECO, final    +8.5       0           +8.2       0         0      9,899
+rederive            cf904c4     grd_merge    sign-off      +8.5       0           +8.2       n/a       0      9,899
+rederive            cf904c4     grd_slice    placement     +49.9      0           +28.8      n/a       n/a    75,128
+rederive            cf904c4     grd_slice    clock tree    +36.5      0           +2.7       n/a       n/a    75,717
+rederive            cf904c4     grd_slice    global route  +16.6      0           +10.3      0         0      75,722
 ==================  ==========  ===========  ============  =========  ==========  =========  ========  =====  ==========
 
 The slice's figures of the placement run are not meaningful: its partitions were timed from views written before their
