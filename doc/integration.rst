@@ -75,15 +75,20 @@ skew. Flat timing of the release-1.0 layouts showed that the built slice spends 
 therefore now derived from the built segments themselves: each is the worst figure of its port group in that flat
 timing over every placement, setup at SS and hold the earliest at SS or FF, with about 30 ps of setup margin and
 8 to 10 ps of hold margin, rounded to 10 ps. The flush ports 0 to 2 of the merge take 40 ps of setup margin, since
-their pins moved to one band a port after that run. The constraints files carry the same table next to the budgets,
-and the sign-off configuration of each partition holds its SDC to them.
+their pins moved to one band a port after that run. Flat timing of the finished layouts with the merge's pins in
+bands (partitions and slice at ``239722d``) exceeded three budgets and left two with no margin; those five were
+derived again from that run in the same way (lane ``flush_grant`` 540 ps, ``vin_credit`` hold -50 ps, flush
+outputs' hold -80 ps; merge ``drain_ready`` 430 and -20 ps, scan inputs' hold -20 ps), and both partitions were
+rebuilt and signed off against them (Tislit-GRD run record "Whole sign-off of the pin-bands slice, and five budgets
+derived again"). The constraints files carry the same table next to the budgets, and the sign-off configuration
+of each partition holds its SDC to them.
 
 The merge's flush ports 0 to 2 have two budgets each. Cells 4 to 7 of a row (data bits 144 to 287) come straight
 from the split station, about 300 um away, and cells 0 to 3 with the header and valid from the join station a few
 microns from the pins. The far bits take the port's worst setup figure and a hold budget of 80 ps; their built
-wires give at least 91 ps (``flush2_`` at FF). With the port's 25 ps the merge padded them with hold buffers, and
+wires give at least 87 ps (``flush2_`` at FF, run rederive). With the port's 25 ps the merge padded them with hold buffers, and
 timed at 750 ps the release-1.0 merge layout misses by 81 ps on ``flush0_data[195]``, whose path carries two of
-them. The near part keeps the first estimate's 330 ps, which its built wires meet (273 ps at most). Sign-off matches a port name plainly or with ``*``, so the far bits have an entry each in the
+them. The near part keeps the first estimate's 330 ps, which its built wires meet (229 ps at most, run rederive). Sign-off matches a port name plainly or with ``*``, so the far bits have an entry each in the
 merge's sign-off configuration, written from the SDC by ``scripts/far_port_entries.py`` and compared with it by
 ``make far-port-entries``.
 
@@ -95,41 +100,41 @@ its grant pins.
 Ports                                       Dir   Setup budget  Worst built, setup     Hold budget  Worst built,
                                                                                                     hold
 ==========================================  ====  ============  =====================  ===========  ===============
-lane ``fill_*``                             in    680 ps        656 ps (``u_lane3``)   25 ps        51 ps
-lane ``vin_*``                              in    570 ps        534 ps (``u_lane3``)   25 ps        56 ps
-lane ``rst_n``                              in    550 ps        518 ps (``u_lane3``)   25 ps        57 ps
-lane ``vin_credit``                         out   400 ps        369 ps (``u_lane3``)   -25 ps       -15 ps
-lane ``vin_release*``                       out   410 ps        382 ps (``u_lane3``)   -30 ps       -20 ps
-lane ``flush_*`` outputs                    out   500 ps        473 ps (``u_lane0``)   -70 ps       -62 ps
-                                                                                                    (``u_lane2``)
-lane ``flush_grant``                        in    460 ps        428 ps (``u_lane0``)   25 ps        50 ps
-lane ``scan_in*`` (functional mode)         in    590 ps        559 ps (``u_lane0``)   0 ps         5 ps
-lane ``scan_out*`` (functional mode)        out   450 ps        397 ps (``u_lane2``)   0 ps         44 ps
-merge ``flush0_*`` to ``flush2_*``, bits    in    750, 670,     707, 626, 492 ps       80 ps        91 ps
+lane ``fill_*``                             in    680 ps        538 ps (``u_lane3``)   25 ps        55 ps
+lane ``vin_*``                              in    570 ps        539 ps (``u_lane3``)   25 ps        59 ps
+lane ``rst_n``                              in    550 ps        485 ps (``u_lane3``)   25 ps        61 ps
+lane ``vin_credit``                         out   400 ps        317 ps (``u_lane3``)   -50 ps       -26 ps
+lane ``vin_release*``                       out   410 ps        346 ps (``u_lane3``)   -30 ps       -21 ps
+lane ``flush_*`` outputs                    out   500 ps        437 ps (``u_lane0``)   -80 ps       -66 ps
+                                                                                                    (``u_lane1``)
+lane ``flush_grant``                        in    540 ps        446 ps (``u_lane0``)   25 ps        65 ps
+lane ``scan_in*`` (functional mode)         in    590 ps        568 ps (``u_lane0``)   0 ps         6 ps
+lane ``scan_out*`` (functional mode)        out   450 ps        406 ps (``u_lane2``)   0 ps         43 ps
+merge ``flush0_*`` to ``flush2_*``, bits    in    750, 670,     646, 551, 443 ps       80 ps        87 ps
 144 to 287                                        540 ps
-merge ``flush0_*`` to ``flush2_*``, rest    in    330 ps        273 ps                 25 ps        41 ps
-merge ``flush3_*``                          in    465 ps        431 ps                 25 ps        50 ps
-merge ``flushk_req``                        in    690 ps        656 ps                 25 ps        129 ps
-merge ``flushk_grant``                      out   680 ps        377 ps                 -10 ps       39 ps
-merge ``rst_n``                             in    680 ps        645 ps                 25 ps        348 ps
-merge ``tile_close_*``                      in    640 ps        607 ps                 25 ps        235 ps
-merge ``tile_free_*``                       out   320 ps        289 ps                 -10 ps       103 ps
-merge ``drain_*`` outputs                   out   410 ps        378 ps                 0 ps         36 ps
-merge ``drain_ready``                       in    400 ps        398 ps                 -10 ps       -2 ps
-merge ``scan_in*`` (functional mode)        in    570 ps        537 ps                 0 ps         2 ps
-merge ``scan_out*`` (functional mode)       out   450 ps        406 ps                 0 ps         71 ps
+merge ``flush0_*`` to ``flush2_*``, rest    in    330 ps        229 ps                 25 ps        31 ps
+merge ``flush3_*``                          in    465 ps        388 ps                 25 ps        84 ps
+merge ``flushk_req``                        in    690 ps        638 ps                 25 ps        119 ps
+merge ``flushk_grant``                      out   680 ps        403 ps                 -10 ps       43 ps
+merge ``rst_n``                             in    680 ps        458 ps                 25 ps        213 ps
+merge ``tile_close_*``                      in    640 ps        529 ps                 25 ps        186 ps
+merge ``tile_free_*``                       out   320 ps        217 ps                 -10 ps       90 ps
+merge ``drain_*`` outputs                   out   410 ps        388 ps                 0 ps         41 ps
+merge ``drain_ready``                       in    430 ps        403 ps                 -20 ps       -4 ps
+merge ``scan_in*`` (functional mode)        in    570 ps        526 ps                 -20 ps       -3 ps
+merge ``scan_out*`` (functional mode)       out   450 ps        339 ps                 0 ps         47 ps
 ==========================================  ====  ============  =====================  ===========  ===============
 
-The worst built figures are those of the release-1.0 layouts (flat timing, final layouts with extracted
-parasitics); the near part of the merge's flush ports 0 to 2 and the far bits' hold figure come from the same
-layouts timed with the split budgets. In the shift mode every partition port has 3,000 ps for setup, the scan
+The worst built figures are those of the final layouts built at ``cf904c4`` (partitions and slice on the budgets
+above; flat timing in all four sessions, final netlists with extracted parasitics, run "rederive"), setup at SS and
+hold the earliest at SS or FF over every placement; every line holds. In the shift mode every partition port has 3,000 ps for setup, the scan
 ports 3,150 ps (the slice's own 3,000 ps at its scan ports and up to 112 ps of wire), the merge's drain pins
 3,150 ps, and each port keeps its functional hold budget.
 
 For an output the hold budget is the least delay that the wire outside adds before the capturing register, so a
 more negative figure asks the partition to hold its output longer after the clock. For an input it is the earliest
-arrival that the partition may assume. ``drain_ready`` keeps only 2 ps of setup margin, since its path inside the
-merge had 10 ps to spare at 400 ps on the release-1.0 layout.
+arrival that the partition may assume. ``drain_ready`` takes the slice's own budget at its port and the wire to the
+merge, so its figure barely moves between layouts (398 ps in the release-1.0 and pin-bands layouts, 403 ps now).
 
 Flat timing on the final layouts must show that each budget holds in every placement. The tables below are
 generated from flat timing by ``make bus-tables``; a budget that does not hold is a listed miss.

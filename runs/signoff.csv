@@ -26,16 +26,16 @@ grd_merge,synth_cells,21594
 grd_merge,timed_endpoints,23322
 grd_merge,wire_length_um,294635
 grd_slice,bench_vis_per_kcycle,125
-grd_slice,cell_area_um2,2250.87
+grd_slice,cell_area_um2,2254.94
 grd_slice,core_area_um2,95111.1
 grd_slice,die_area_um2,95878.1
 grd_slice,excepted_endpoints,3448
 grd_slice,exceptions,16
-grd_slice,hold_slack_ns,0.010633
+grd_slice,hold_slack_ns,0.011356
 grd_slice,max_delays_ns,0.9
 grd_slice,period_ns,0.909
-grd_slice,power_mw,222.769
-grd_slice,setup_slack_ns,0.033577
+grd_slice,power_mw,222.644
+grd_slice,setup_slack_ns,0.044036
 grd_slice,synth_cells,7866
 grd_slice,timed_endpoints,14414
-grd_slice,wire_length_um,462313
+grd_slice,wire_length_um,464930
