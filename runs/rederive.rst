@@ -134,3 +134,66 @@ Scan shift on both final databases passed: the lane's 5 chains and the merge's 6
 
 A first lane sign-off run started from the scratch work tree could not compare the locked limits there, and was
 stopped; both runs above started from the repository's own folder, where the lock check passed.
+
+The slice on the rebuilt partitions
+-----------------------------------
+
+The slice again from its floorplan (the partitions' abstracts changed), at 8 threads, with the ECO's 10% slew margin:
+
+=====================================  =================================
+Stage                                  WNS / TNS / hold (ps)
+=====================================  =================================
+placement                              +49.9 / 0 / +28.8
+clock tree                             +36.5 / 0 / +2.7 (539 s)
+global route, before repair            +7.7 / 0 / +1.0
+global route, after repair             +16.6 / 0 / +10.3 (no overflow at 0.0)
+detailed route                         0 violations (2,137 s)
+ECO, extracted before repair           +34.1 / 0 / +4.1
+ECO                                    32 cells added on 64 changed nets, 0 violations (1,870 s)
+final                                  +44.0 / 0 / +11.4, 15,472 top cells without fill and taps
+=====================================  =================================
+
+The flow's final slew report lists no pin over 320 ps at SS (the pin-bands layout's listed ``wire4263/A`` at 342.0
+ps), so the slew pending row was removed before sign-off. The layout picture is ``slice_routing_rederive.png``.
+
+A whole ``signoff run signoff/grd_slice.toml -j 8 --record``, after both partitions' whole runs::
+
+    SIGNOFF PASS grd_slice: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+- slack: setup +44.0 ps (``u_regs.vis_count``, inside the top), hold +11.4 ps; recovery +485.5 ps.
+- electrical: 0 pins over the slew limit at SS, TT and FF (worst 288.4 ps at SS).
+- clocks: clock-pin slew 44.9 ps (limit 60), port skew 12.8 ps on ``clk`` (limit 45.5).
+- ir: 2.34% on ``VDD`` (16.3 mV, at ``u_lane3``) and 1.92% on ``VSS`` (13.5 mV) against 2.4%, at the assumed
+  bump map (maps ``slice_ir_vdd_rederive.png``, ``slice_ir_vss_rederive.png`` from ``scripts/ir_map.py``).
+- drc: passed on the check's 202 sampled windows of 1,008; lvs: traced to the cells' pins (no device extraction,
+  partitions traced to their pins); levels: both partitions' own runs say PASS.
+- mutants 100 / 100%, coverage 100% of lines and 99.4% of branches (338 of 340); power 222.6 mW.
+
+Own checks on the final layouts
+-------------------------------
+
+``make own-checks THREADS=6`` on the same build folder:
+
+- scan shift: ``SCAN_SHIFT PASS`` for the lane (5 chains), the merge (6) and the slice from its ports (29).
+- SLVT share: lane 7.8%, merge 9.6%, top 8.0%, whole slice 8.2% with the lane counted four times (limit 35%).
+- flat timing: ``FLAT_TIMING PASS: final netlists``, all four sessions. Every segment meets: setup worst +132.0 ps
+  (the flush of ``u_lane0``), hold worst +21.2 ps (``u_lane0``'s release). Every budget line holds in every
+  placement; the least margins are 22 ps for setup (the merge's drain outputs and the lane's scan inputs) and 6 ps
+  for hold (the merge's ``flush1_`` near inputs, its inputs in the shift mode and the lane's scan inputs at
+  ``u_lane2``). The grant to ``u_lane0`` now takes 446 ps outside (508 in the pin-bands layout).
+  ``make bus-tables`` wrote the plan's segment table and the integration notes' budget table from this run.
+
+``make own-tests-gates`` on the final gate netlists: ``GATES PASS``, latency 3 cycles (bound 4) from the visibility
+port to ``u_lane3`` and 3 (bound 3) over 312 rows from ``u_lane0``'s flush to the merge; no control output unknown
+in 300 cycles after reset. The latency run took 1,262 s against its 1,800 s limit (1,620 s on the pin-bands
+netlists, run beside the sign-off's DRC).
+
+What stays open
+---------------
+
+- One mutant of the merge survives the bench in every recorded sign-off run since the first (29 of 30 caught, above
+  the 85% limit): ``reset_n`` held at 1 in the merge's drain-issue block (``rtl/grd_merge.v``, line 229), so that
+  ``drain_beat``, ``older_buffer`` and the arrival flags are never reset. Its survival means that no bench case
+  needs those registers' reset values; a reset part-way through a drain, or after an odd number of drained
+  subtiles, should need them (reasoned from the RTL, not yet tried). No such case was written in this run.
+- The slice's IR margin on ``VDD`` is 0.06 points at the assumed bump map.

@@ -102,6 +102,8 @@ rederive            cf904c4     grd_merge    sign-off      +8.5       0         
 rederive            cf904c4     grd_slice    placement     +49.9      0           +28.8      n/a       n/a    75,128
 rederive            cf904c4     grd_slice    clock tree    +36.5      0           +2.7       n/a       n/a    75,717
 rederive            cf904c4     grd_slice    global route  +16.6      0           +10.3      0         0      75,722
+rederive            cf904c4     grd_slice    ECO, final    +44.0      0           +11.4      0         0      75,729
+rederive            cf904c4     grd_slice    sign-off      +44.0      0           +11.4      n/a       0      75,729
 ==================  ==========  ===========  ============  =========  ==========  =========  ========  =====  ==========
 
 The slice's figures of the placement run are not meaningful: its partitions were timed from views written before their
@@ -125,6 +127,8 @@ The pin-bands slice lines at b160a45 are its first layout on the new partitions,
 margin, stopped in its ECO stage; those at 239722d are the finished layout on the signed-off partitions. The DRC
 column of their global-route lines is the route stage's violation count. The slice's sign-off line is a run of
 routing, electrical, slack and clocks only. The rederive line at cf904c4 is a whole sign-off run of that same
-layout (SIGNOFF OPEN on the two pending slew pins; DRC on the check's 202 sampled windows).
+layout (SIGNOFF OPEN on the two pending slew pins; DRC on the check's 202 sampled windows). The other rederive
+lines are both partitions and the slice built again at cf904c4 on the re-derived budgets; their sign-off lines are
+whole recorded runs (SIGNOFF PASS at each level).
 The merge's lines at b160a45 were built again at 239722d (its ECO stage reran for the changed script) with the same
 figures.
