@@ -551,11 +551,11 @@ Flat timing (``make flat-timing``) reads every level's netlist and parasitics, l
 partitions as logic, and times each segment through the partition pins that it crosses in all four lane
 placements. ``make bus-tables`` turns its tables into the one below. A net that crosses a partition pin is one net
 there, and OpenSTA keeps only the slice's parasitics of it, so the stub from the pin to the first cell inside the
-partition is left out, and only the pins on it load the net. The table holds the final layouts of the
-release-1.0 run with their extracted parasitics. Every segment meets setup at SS with at least 90 ps to spare (the
-flush of ``u_lane0`` into the merge) and hold at FF with at least 0.3 ps (the flush of ``u_lane0`` into its join
-station). On the strip-rebuild layouts one segment missed hold by 1.4 ps, before the slice's hold margin rose to
-20 ps.
+partition is left out, and only the pins on it load the net. The table holds the final layouts of the rederive
+run (all levels built at ``cf904c4``) with their extracted parasitics. Every segment meets setup at SS with at least
+132 ps to spare (the flush of ``u_lane0`` into the merge) and hold at FF with at least 21 ps (``u_lane0``'s
+release). The release-1.0 layouts had 90 ps and 0.3 ps (the flush of ``u_lane0`` into its join station); on the
+strip-rebuild layouts one segment missed hold by 1.4 ps, before the slice's hold margin rose to 20 ps.
 
 .. include:: bus_segments.rst
 

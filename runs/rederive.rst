@@ -191,9 +191,14 @@ netlists, run beside the sign-off's DRC).
 What stays open
 ---------------
 
-- One mutant of the merge survives the bench in every recorded sign-off run since the first (29 of 30 caught, above
-  the 85% limit): ``reset_n`` held at 1 in the merge's drain-issue block (``rtl/grd_merge.v``, line 229), so that
-  ``drain_beat``, ``older_buffer`` and the arrival flags are never reset. Its survival means that no bench case
-  needs those registers' reset values; a reset part-way through a drain, or after an odd number of drained
-  subtiles, should need them (reasoned from the RTL, not yet tried). No such case was written in this run.
+- One mutant of the merge survives the bench in every recorded sign-off run (29 of 30 caught, above the 85%
+  limit): ``reset_n`` held at 1 in the logic of ``arriving`` (``rtl/grd_merge.v``, line 229), the flag of a read
+  issued in the last cycle. Read from the RTL and not proven: the first reset cycle clears the buffers'
+  ``complete`` flags, so ``drain_read`` is 0 from then on and ``arriving`` takes 0 at the second reset cycle, while
+  ``queue_valid`` is itself reset; only a reset of the merge shorter than two cycles would show the change, and the
+  interface page sets the minimum at four ``clk`` cycles. The bench's ``reset_clk`` case already lands ``rst_n``
+  inside the drain of an odd-numbered subtile, and ``reset_min`` resets at the minimum length in mid-traffic.
+  Sign-off's equivalence proof, as its help describes it, starts from zeros with free inputs, which allow a
+  one-cycle reset at the merge's port, so it does not set this mutant aside. No test within the specification was
+  found that can catch it.
 - The slice's IR margin on ``VDD`` is 0.06 points at the assumed bump map.

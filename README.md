@@ -81,10 +81,12 @@ Closed since release 1.0:
 
 Open:
 
-- A surviving mutant of the merge (29 of 30 caught, above the 85% limit, in every recorded run): `reset_n` held at
-  1 in the merge's drain-issue block, so that its drain beat count and buffer select are never reset. No bench
-  case needs their reset values yet; a case with `rst_n` part-way through a drain is the test it wants, and has not
-  been written (rederive record).
+- A surviving mutant of the merge (29 of 30 caught, above the 85% limit, in every recorded run): the reset taken
+  off the merge's `arriving` flag (a read issued in the last cycle). Read from the RTL, not proven: the first reset
+  cycle clears the buffers' `complete` flags, so no read issues after it and `arriving` is 0 from the second reset
+  cycle on; only a reset shorter than two cycles would show the change, and the interface page sets the minimum at
+  four. The bench already resets part-way through a drain (`reset_clk`, `reset_min`); no test within the
+  specification was found that can catch it (rederive record).
 - Slice IR margin: 0.06 points under the 2.4% limit on `VDD` (worst at `u_lane3`), at the assumed bump map of the
   integration notes; a change to the top's cells or to the bump map can cross it.
 - The slice's route at 8 threads does not repeat exactly: two runs on the same inputs ended their route stage with
