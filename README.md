@@ -52,8 +52,9 @@ Cells against the requirements' estimates, without fill and taps:
 | slice | 122,000 | 103,764 | 141,066 |
 
 The locked cell limits are twice these estimates on purpose, because synthesis settings alone move the count by
-half. CI took 1,417 s on the last landing, against an aim of 20 minutes; it runs its steps one after another at 4
-threads.
+half. `.ci/run` in a fresh clone of `bea4544` with an empty `HOME` gave "ci: 11 passed, 0 failed" in 1,312 s at 4
+threads on this machine with nothing else running, against an aim of 20 minutes; it runs its steps one after
+another (1,417 s on the last landing).
 
 ## Status
 
@@ -98,7 +99,7 @@ Open:
   OpenSTA, so the flow leaves gated registers untimed in shift (sign-off times them).
 - The bench's buffer-round check pins the design's cycle timing from the plan's round, and accepts 251 cycles only
   for a piece in `u_lane3`, which the bench cannot tell apart from the other lanes.
-- CI takes about 23 minutes, over the 20-minute aim.
+- CI takes about 22 minutes (1,312 s), over the 20-minute aim.
 
 Closed earlier: the specification and review table, the reference model, the RTL, the testbench, sign-off's function
 checks at every level, the own RTL tests, the lane's clock-pin slew, the slice's clock-pin slew and port skew, the
