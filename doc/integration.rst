@@ -68,66 +68,62 @@ counted from the mean clock arrival at the partition's registers. Because the la
 budget must hold in all four placements, so its setup figure comes from the placement with the longest segment and
 its hold figure from the one with the shortest.
 
-The first budgets were estimated from the segments of the bus plan (Tislit-GRD plan, Segment delays): the launching
-register's clock-to-output (95 ps for ``SDFHx1`` at SS), repeated M6 at 0.6 ps/um, 40 um of drops and 30 ps of
-skew. Flat timing of the release-1.0 layouts showed that the built slice spends far more outside than that, up to
-377 ps more on the merge's ``flush0_`` inputs, while every segment still met setup and hold. The budgets are
-therefore now derived from the built segments themselves: each is the worst figure of its port group in that flat
-timing over every placement, setup at SS and hold the earliest at SS or FF, with about 30 ps of setup margin and
-8 to 10 ps of hold margin, rounded to 10 ps. The flush ports 0 to 2 of the merge take 40 ps of setup margin, since
-their pins moved to one band a port after that run. Flat timing of the finished layouts with the merge's pins in
-bands (partitions and slice at ``239722d``) exceeded three budgets and left two with no margin; those five were
-derived again from that run in the same way (lane ``flush_grant`` 540 ps, ``vin_credit`` hold -50 ps, flush
-outputs' hold -80 ps; merge ``drain_ready`` 430 and -20 ps, scan inputs' hold -20 ps), and both partitions were
-rebuilt and signed off against them (Tislit-GRD run record "Whole sign-off of the pin-bands slice, and five budgets
-derived again"). The constraints files carry the same table next to the budgets, and the sign-off configuration
-of each partition holds its SDC to them.
+The first budgets were estimated from the segments of the bus plan (Tislit-GRD plan, Segment delays), the next
+from the worst outside figure of one finished layout plus about 30 ps of setup and 10 ps of hold margin. That left
+the slice no more than its margin on every segment, however much slack the segment had. The budgets now follow the
+segment-sharing rule (Tislit-GRD plan, Port budgets): flat timing gives, for each port group over every placement,
+the worst delay outside the partition and the limit at which the partition's own tightest path has no slack left;
+the setup budget sits halfway between them, to the nearest 5 ps, and the hold budget halfway too, rounded down to
+5 ps but at least 12 ps below the earliest outside delay. ``scripts/budget_rule.py`` computes them from the flat
+timing tables; the present ones come from the rederive layouts, and the constraints files carry the table next to
+the budgets. The sign-off configuration of each partition holds its SDC to them, and both partitions are rebuilt
+and signed off against them in the release-1.1 run.
 
 The merge's flush ports 0 to 2 have two budgets each. Cells 4 to 7 of a row (data bits 144 to 287) come straight
 from the split station, about 300 um away, and cells 0 to 3 with the header and valid from the join station a few
-microns from the pins. The far bits take the port's worst setup figure and a hold budget of 80 ps; their built
-wires give at least 87 ps (``flush2_`` at FF, run rederive). With the port's 25 ps the merge padded them with hold buffers, and
-timed at 750 ps the release-1.0 merge layout misses by 81 ps on ``flush0_data[195]``, whose path carries two of
-them. The near part keeps the first estimate's 330 ps, which its built wires meet (229 ps at most, run rederive). Sign-off matches a port name plainly or with ``*``, so the far bits have an entry each in the
+microns from the pins. The far bits of each port take a setup budget of their own by the rule, and the three ports share one hold budget,
+the least that the rule gives them (55 ps; their built wires give at least 87 ps, ``flush2_`` at FF, run
+rederive). The near part takes its own setup and hold budget by the rule. Sign-off matches a port name plainly or with ``*``, so the far bits have an entry each in the
 merge's sign-off configuration, written from the SDC by ``scripts/far_port_entries.py`` and compared with it by
 ``make far-port-entries``.
 
-A wire between a lane and the merge has a partition at each end, so its two budgets must add up to the cycle after
-uncertainty (882 ps) and the wire. The lane keeps 382 ps from its clock to its flush pins and the merge 202 ps to
-its grant pins.
+A wire between a lane and the merge has a partition at each end. Each end's budget comes from the same flat timing
+of the whole path by the rule, so the lane's flush outputs and the merge's flush inputs each leave the other end
+and the wire their share.
 
 ==========================================  ====  ============  =====================  ===========  ===============
 Ports                                       Dir   Setup budget  Worst built, setup     Hold budget  Worst built,
                                                                                                     hold
 ==========================================  ====  ============  =====================  ===========  ===============
-lane ``fill_*``                             in    680 ps        538 ps (``u_lane3``)   25 ps        55 ps
-lane ``vin_*``                              in    570 ps        539 ps (``u_lane3``)   25 ps        59 ps
-lane ``rst_n``                              in    550 ps        485 ps (``u_lane3``)   25 ps        61 ps
-lane ``vin_credit``                         out   400 ps        317 ps (``u_lane3``)   -50 ps       -26 ps
-lane ``vin_release*``                       out   410 ps        346 ps (``u_lane3``)   -30 ps       -21 ps
-lane ``flush_*`` outputs                    out   500 ps        437 ps (``u_lane0``)   -80 ps       -66 ps
+lane ``fill_*``                             in    635 ps        538 ps (``u_lane3``)   30 ps        55 ps
+lane ``vin_*``                              in    635 ps        539 ps (``u_lane3``)   30 ps        59 ps
+lane ``rst_n``                              in    615 ps        485 ps (``u_lane3``)   25 ps        61 ps
+lane ``vin_credit``                         out   500 ps        317 ps (``u_lane3``)   -40 ps       -26 ps
+lane ``vin_release*``                       out   520 ps        346 ps (``u_lane3``)   -35 ps       -21 ps
+lane ``flush_*`` outputs                    out   470 ps        437 ps (``u_lane0``)   -80 ps       -66 ps
                                                                                                     (``u_lane1``)
-lane ``flush_grant``                        in    540 ps        446 ps (``u_lane0``)   25 ps        65 ps
-lane ``scan_in*`` (functional mode)         in    590 ps        568 ps (``u_lane0``)   0 ps         6 ps
-lane ``scan_out*`` (functional mode)        out   450 ps        406 ps (``u_lane2``)   0 ps         43 ps
-merge ``flush0_*`` to ``flush2_*``, bits    in    750, 670,     646, 551, 443 ps       80 ps        87 ps
-144 to 287                                        540 ps
-merge ``flush0_*`` to ``flush2_*``, rest    in    330 ps        229 ps                 25 ps        31 ps
-merge ``flush3_*``                          in    465 ps        388 ps                 25 ps        84 ps
-merge ``flushk_req``                        in    690 ps        638 ps                 25 ps        119 ps
-merge ``flushk_grant``                      out   680 ps        403 ps                 -10 ps       43 ps
-merge ``rst_n``                             in    680 ps        458 ps                 25 ps        213 ps
-merge ``tile_close_*``                      in    640 ps        529 ps                 25 ps        186 ps
-merge ``tile_free_*``                       out   320 ps        217 ps                 -10 ps       90 ps
-merge ``drain_*`` outputs                   out   410 ps        388 ps                 0 ps         41 ps
-merge ``drain_ready``                       in    430 ps        403 ps                 -20 ps       -4 ps
-merge ``scan_in*`` (functional mode)        in    570 ps        526 ps                 -20 ps       -3 ps
-merge ``scan_out*`` (functional mode)       out   450 ps        339 ps                 0 ps         47 ps
+lane ``flush_grant``                        in    595 ps        446 ps (``u_lane0``)   20 ps        65 ps
+lane ``scan_in*`` (functional mode)         in    620 ps        568 ps (``u_lane0``)   -10 ps       6 ps
+lane ``scan_out*`` (functional mode)        out   480 ps        406 ps (``u_lane2``)   -5 ps        43 ps
+merge ``flush0_*`` to ``flush2_*``, bits    in    700, 655,     646, 551, 443 ps       55 ps        87 ps
+144 to 287                                        590 ps
+merge ``flush0_*`` to ``flush2_*``, rest    in    460, 475,     229 ps                 20, 10,      31 ps
+                                                  455 ps                               20 ps
+merge ``flush3_*``                          in    555 ps        388 ps                 40 ps        84 ps
+merge ``flushk_req``                        in    690 ps        638 ps                 55 ps        119 ps
+merge ``flushk_grant``                      out   540 ps        403 ps                 -5 ps        43 ps
+merge ``rst_n``                             in    590 ps        458 ps                 95 ps        213 ps
+merge ``tile_close_*``                      in    620 ps        529 ps                 85 ps        186 ps
+merge ``tile_free_*``                       out   335 ps        217 ps                 5 ps         90 ps
+merge ``drain_*`` outputs                   out   505 ps        388 ps                 5 ps         41 ps
+merge ``drain_ready``                       in    445 ps        403 ps                 -25 ps       -4 ps
+merge ``scan_in*`` (functional mode)        in    575 ps        526 ps                 -25 ps       -3 ps
+merge ``scan_out*`` (functional mode)       out   410 ps        339 ps                 -25 ps       47 ps
 ==========================================  ====  ============  =====================  ===========  ===============
 
-The worst built figures are those of the final layouts built at ``cf904c4`` (partitions and slice on the budgets
-above; flat timing in all four sessions, final netlists with extracted parasitics, run "rederive"), setup at SS and
-hold the earliest at SS or FF over every placement; every line holds. In the shift mode every partition port has 3,000 ps for setup, the scan
+The worst built figures are those of the final layouts built at ``cf904c4`` (partitions and slice on the previous
+budgets; flat timing in all four sessions, final netlists with extracted parasitics, run "rederive"), setup at SS and
+hold the earliest at SS or FF over every placement, from which the budgets were set. In the shift mode every partition port has 3,000 ps for setup, the scan
 ports 3,150 ps (the slice's own 3,000 ps at its scan ports and up to 112 ps of wire), the merge's drain pins
 3,150 ps, and each port keeps its functional hold budget.
 
@@ -180,8 +176,10 @@ What is estimated
 
 The outline, pins and scan chains above are as built. The following are still planned figures or estimates:
 
-* the partition port budgets above, which are derived from the plan's segments; the worst figure of each group
-  over the four placements, from flat timing on a closed layout, is still open
+* the partition port budgets above only as far as they rest on one slice layout: each is set by the plan's
+  segment-sharing rule from flat timing of a finished layout (the worst outside figure of each group over the
+  four placements and the limit that the partition's own path accepts), and flat timing of each later layout
+  shows whether every line still holds
 * the SRAM timing figures, because the SRAM models have typical timing only, and every figure that rests on them
 * the IR figures, which hold for the assumed bump map only
 * the power figures, from the sustained workload's activity and the SRAMs' Liberty figures

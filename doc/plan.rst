@@ -525,18 +525,35 @@ The margin is what is left after the capturing register's setup (about 35 ps), 2
 skew. The first full pass missed these estimates by far (-101.5 ps on ``u_lane0``'s flush bus), because the global
 router's detours around the overflow put 260 ps into single repeater segments. The shortest segments (``u_lane0`` for
 ``vin_`` and ``fill_``, each lane to its split station and ``u_lane3`` for its flush bus, about 12 um) set the hold
-budgets. The partition port budgets that follow from these segments are listed in the Tislit-GRD integration notes.
-Because the lane abstract is shared, its setup budget comes from the farthest placement of each bus and its hold
-budget from the nearest: ``u_lane3`` and ``u_lane0`` for ``vin_``, ``fill_`` and the returns to the top, and the
-reverse for ``flush_``. The first budgets were set before the slice was built and left every port group 258 to
-553 ps of slack on the first full pass. The second set followed the positions of the built registers and stations
-with the figures above, and flat timing of the release-1.0 layouts showed that the built segments spend up to
-377 ps more outside the partitions than those figures, while every segment still met setup and hold. The budgets
-are now taken from the built segments themselves: the worst figure of each port group in that flat timing, with
-about 30 ps of setup and 10 ps of hold margin (Tislit-GRD integration notes, Partition port budgets). Where a wire
-runs from a lane straight to the merge, the two budgets split the cycle: the lane keeps 382 ps from its clock to
-its flush pins and the merge 202 ps to its grants. Flat timing across both levels with extracted parasitics reports
-the slack of each segment and whether each budget holds.
+budgets.
+
+Port budgets
+~~~~~~~~~~~~
+
+A partition's port budget is the part of a segment's cycle that the partition gives the slice outside its pins.
+Because the lane abstract is shared, one budget serves all four placements of each bus. The first budgets were set
+before the slice was built, the second followed the built registers and stations, and the third was the worst
+outside figure of one finished layout plus about 30 ps of setup and 10 ps of hold margin. That third rule left the
+slice only its 30 ps of margin however much slack the segment had, while two routes of the same slice can differ
+in their repeaters and detours (release-1.0 record) by more than that.
+
+The budgets now share each segment's slack by a stated rule. For each port group, flat timing of the finished
+slice gives two figures over every placement: the worst delay outside the partition, and the budget at which the
+partition's own tightest path would have no slack left (the outside delay of each path plus its slack for setup,
+minus it for hold). The window between them is the slack of the tightest path through those ports.
+
+* Setup: the budget sits halfway between the two figures, to the nearest 5 ps, so that the slice and the
+  partition each keep half of the window.
+* Hold: the budget sits halfway too, rounded down to 5 ps, but at least 12 ps below the earliest outside delay.
+  Where the window is narrower than 24 ps the partition's hold repair adds the rest inside, which costs a few hold
+  buffers, while a slice route can take that much from the outside.
+
+``scripts/budget_rule.py`` applies the rule to the budget tables of one or more flat-timing runs (``make
+flat-timing`` writes both figures into ``budgets.csv``), and the partitions' constraints quote its output. The
+present budgets come from the rederive layouts. The narrowest windows are the lane's flush outputs (setup: 437 ps
+outside against a limit of 508, so each side keeps 36 ps), the merge's ``drain_ready`` (43 ps each) and the
+merge's far flush bits of port 0 (52 ps each). Flat timing of each new layout checks every budget line and every
+segment; the release records give the figures.
 
 The merge's pin order follows the buses. Left to itself, the pin placer spread each flush port over two groups of
 pins along the merge's west edge, so that the nets of three join stations crossed in the last micrometres before
@@ -662,4 +679,7 @@ partition IR runs               each partition's drop with sources at the slice'
 ==============================  ==================================================================
 
 The sign-off command ``signoff`` judges each level from its configuration (``signoff/grd_lane.toml``,
-``signoff/grd_merge.toml`` and ``signoff/grd_slice.toml``). None of these runs has been made yet.
+``signoff/grd_merge.toml`` and ``signoff/grd_slice.toml``). Every run in these tables has been made on the
+finished layouts: the sign-off command at each level runs the testbench cases, coverage and mutants, and the own
+checks run beside it. The run records in ``runs/`` name the run that gave each figure; the README's table gives the
+latest.

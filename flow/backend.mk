@@ -70,15 +70,15 @@ build/%/route.odb: build/%/route.hash build/%/cts.odb
 	  flow/route.tcl > /dev/null
 	@cat build/$*/reports/route.summary build/$*/reports/route.time
 
-# Repair on extracted parasitics, with incremental placement and routing
+# Repair on extracted parasitics, with incremental placement and routing, judged on the extraction of its own
+# route: a round that leaves a pin over the slew limit gets a second round, and the stage fails after that.
 build/%/eco.hash: FORCE | build/%/route.odb
 	@scripts/stamp.sh $@ "$(subst ",,$(call backend_env,$*)) $(ECO_SKIP_$*) $(ECO_ENV_$*)" build/$*/route.hash \
-	  flow/extract.tcl flow/eco.tcl
+	  flow/extract.tcl flow/eco.tcl flow/eco.sh flow/slew_judge.tcl
 
 build/%/eco.odb: build/%/eco.hash build/%/route.odb
-	$(if $(ECO_SKIP_$*),cp build/$*/route.odb $@,$(call backend_env,$*) $(OPENROAD) -log build/$*/extract.log \
-	  flow/extract.tcl > /dev/null && $(call backend_env,$*) $(ECO_ENV_$*) $(TIMED) build/$*/reports/eco.time \
-	  $(OPENROAD) -log build/$*/eco.log flow/eco.tcl > /dev/null)
+	$(if $(ECO_SKIP_$*),cp build/$*/route.odb $@,$(call backend_env,$*) $(ECO_ENV_$*) OPENROAD="$(OPENROAD)" \
+	  $(TIMED) build/$*/reports/eco.time flow/eco.sh)
 	@$(if $(ECO_SKIP_$*),echo "eco: $* takes its routed database unchanged",cat build/$*/reports/eco.summary \
 	  build/$*/reports/eco.time)
 

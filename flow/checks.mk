@@ -69,7 +69,7 @@ flat-timing: $(FLAT_NETLISTS) $(foreach level,$(LEVELS),$(if $(filter final,$(FL
 	{ echo "segment,placement,mode,corner,check,slack_ps,startpoint,endpoint"; \
 	  for table in $(FLAT_DIR)/segments.*.*.csv; do if [ -s $$table ]; then tail -n +2 $$table; fi; done; \
 	} > $(FLAT_DIR)/segments.csv; \
-	{ echo "level,group,key,placement,mode,corner,ports,max_ns,budget_max_ns,min_ns,budget_min_ns,verdict"; \
+	{ echo "level,group,key,placement,mode,corner,ports,max_ns,budget_max_ns,min_ns,budget_min_ns,verdict,inside_max_ns,inside_min_ns"; \
 	  for table in $(FLAT_DIR)/budgets.*.*.csv; do if [ -s $$table ]; then tail -n +2 $$table; fi; done; \
 	} > $(FLAT_DIR)/budgets.csv; \
 	if [ $$status -eq 0 ]; then echo "FLAT_TIMING PASS: $(FLAT_STAGE) netlists"; \
@@ -118,7 +118,7 @@ far-port-entries-bad:
 	grep -v '^# BEGIN far flush bits' signoff/grd_merge.toml > $(FAR_DIR)/no_marker.toml
 	if python3 scripts/far_port_entries.py $(FAR_DIR)/no_marker.toml; then \
 	  echo "far-port-entries-bad: a configuration without markers passed"; exit 1; fi
-	sed 's/input_ns = \[0.08, 0.75\]/input_ns = [0.08, 0.7]/' signoff/grd_merge.toml > $(FAR_DIR)/drifted.toml
+	sed 's/input_ns = \[0.055, 0.7\]/input_ns = [0.055, 0.65]/' signoff/grd_merge.toml > $(FAR_DIR)/drifted.toml
 	cp $(FAR_DIR)/drifted.toml $(FAR_DIR)/rewritten.toml
 	python3 scripts/far_port_entries.py $(FAR_DIR)/rewritten.toml
 	if cmp -s $(FAR_DIR)/drifted.toml $(FAR_DIR)/rewritten.toml; then \

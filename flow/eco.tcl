@@ -6,7 +6,11 @@ set reports $out_dir/reports
 set top_layer $::env(TOP_LAYER)
 file mkdir $reports
 
-read_db $out_dir/route.odb
+# A round reads a routed database and its extraction (ECO_FROM, route by default) and writes ECO_TO (eco).
+# The stage's second round starts from the first round's result, whose extracted slew was over the limit.
+set from [expr {[info exists ::env(ECO_FROM)] ? $::env(ECO_FROM) : "route"}]
+set to [expr {[info exists ::env(ECO_TO)] ? $::env(ECO_TO) : "eco"}]
+read_db $out_dir/$from.odb
 
 # Corners
 define_corners slow fast
@@ -30,12 +34,12 @@ set_dont_use $::env(DONT_USE_CELLS)
 # The SPEF replaces the global-route estimate on every net it names. The estimate stays as the source for
 # the nets that the repair creates or changes.
 estimate_parasitics -global_routing
-read_spef -corner slow $out_dir/route.spef
-read_spef -corner fast $out_dir/route.spef
+read_spef -corner slow $out_dir/$from.spef
+read_spef -corner fast $out_dir/$from.spef
 
 report_checks -path_delay max -scenes slow -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} \
-  -digits 1 > $reports/eco_extracted_setup.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_extracted_drv.rpt
+  -digits 1 > $reports/${to}_extracted_setup.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${to}_extracted_drv.rpt
 utl::redirectStringBegin
 report_worst_slack -max -digits 1
 report_tns -digits 1
@@ -85,8 +89,8 @@ repair_timing -setup -repair_tns 100 -setup_margin 25
 repair_timing -hold -hold_margin 10
 
 report_checks -path_delay max -scenes slow -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} \
-  -digits 1 > $reports/eco_setup.rpt
-report_checks -path_delay min -scenes fast -group_path_count 5 -digits 1 > $reports/eco_hold.rpt
+  -digits 1 > $reports/${to}_setup.rpt
+report_checks -path_delay min -scenes fast -group_path_count 5 -digits 1 > $reports/${to}_hold.rpt
 utl::redirectStringBegin
 report_worst_slack -max -digits 1
 report_tns -digits 1
@@ -134,7 +138,7 @@ dict for {name pins} [net_pins $block] {
 
 # The router counts the wires already in the database on top of their own global routes and so reports
 # overflow that detailed routing does not see.
-global_route -end_incremental -allow_congestion -congestion_report_file $reports/congestion_eco.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $reports/congestion_${to}.rpt
 
 # Detailed route
 # Every signal net is routed again along its guides, not only the changed ones. With the changed nets alone
@@ -143,12 +147,13 @@ global_route -end_incremental -allow_congestion -congestion_report_file $reports
 # leaf net of the lane took a 150 um detour on M2 and M3 and gave two clock pins 98 ps of slew.
 # A level whose route stage left violations is routed again even when the repair changed nothing.
 set route_violations 0
-if {[file exists $reports/route_drc.rpt]} {
-  set stream [open $reports/route_drc.rpt]
+set prior_drc [expr {$from eq "route" ? "$reports/route_drc.rpt" : "$reports/${from}_drc.rpt"}]
+if {[file exists $prior_drc]} {
+  set stream [open $prior_drc]
   set route_violations [regexp -all -line {^violation type} [read $stream]]
   close $stream
 }
-file delete $reports/eco_drc.rpt
+file delete $reports/${to}_drc.rpt
 if {$changed_nets > 0 || $route_violations > 0} {
   foreach net [$block getNets] {
     set wire [$net getWire]
@@ -160,14 +165,14 @@ if {$changed_nets > 0 || $route_violations > 0} {
     }
     odb::dbWire_destroy $wire
   }
-  detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
+  detailed_route -output_drc $reports/${to}_drc.rpt -droute_end_iter 64 -verbose 1
 }
 
-set antenna_nets [check_antennas -report_file $reports/eco_antenna.rpt]
+set antenna_nets [check_antennas -report_file $reports/${to}_antenna.rpt]
 
 set violations 0
-if {[file exists $reports/eco_drc.rpt]} {
-  set stream [open $reports/eco_drc.rpt]
+if {[file exists $reports/${to}_drc.rpt]} {
+  set stream [open $reports/${to}_drc.rpt]
   set violations [regexp -all -line {^violation type} [read $stream]]
   close $stream
 }
@@ -184,15 +189,15 @@ puts "antenna nets $antenna_nets"
 puts "route violations $violations"
 report_design_area
 set summary [utl::redirectStringEnd]
-set stream [open $reports/eco.summary w]
+set stream [open $reports/${to}.summary w]
 puts -nonewline $stream $summary
 close $stream
 
 # The slice goes on past violations (ECO_CONTINUE), which the summary counts.
 set continue [expr {[info exists ::env(ECO_CONTINUE)] && $::env(ECO_CONTINUE)}]
 if {$violations > 0 && !$continue} {
-  write_db $out_dir/eco_violations.odb
-  puts "eco: $violations violations remain after detailed route, see $reports/eco_drc.rpt"
+  write_db $out_dir/${to}_violations.odb
+  puts "eco: $violations violations remain after detailed route, see $reports/${to}_drc.rpt"
   exit 1
 }
-write_db $out_dir/eco.odb
+write_db $out_dir/$to.odb

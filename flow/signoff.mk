@@ -1,11 +1,27 @@
 # Whole sign-off: every level rebuilt to GDS, the sign-off command at each level, then our own checks
 
-.PHONY: signoff signoff-lane signoff-merge signoff-slice
+.PHONY: signoff signoff-steps signoff-lane signoff-merge signoff-slice signoff-summary-bad
 
 # --record renews runs/signoff.csv, which the next run's record check compares against.
 SIGNOFF_RUN = signoff run signoff/$(1).toml -j $(THREADS) --record --out build/signoff/$(1)
 
-signoff: signoff-lane signoff-merge signoff-slice own-tests own-tests-gates own-checks
+# A release run makes every step, even after one has failed (make -k), keeps the log in build/signoff.log, and
+# ends with each step's verdict. It fails if a step failed or if a verdict line is missing from the log.
+SIGNOFF_STEPS := signoff-lane signoff-merge signoff-slice own-tests own-tests-gates own-checks
+SIGNOFF_LOG := build/signoff.log
+
+signoff:
+	mkdir -p build
+	{ $(MAKE) --no-print-directory -k signoff-steps; echo "make exit status $$?"; } 2>&1 | tee $(SIGNOFF_LOG)
+	python3 scripts/signoff_summary.py $(SIGNOFF_LOG)
+
+signoff-steps: $(SIGNOFF_STEPS)
+
+# The summary must fail on a log without the slice's verdict and on a log that ends in a failed make.
+signoff-summary-bad:
+	! python3 scripts/signoff_summary.py tests/cases/signoff_log_no_slice.log
+	! python3 scripts/signoff_summary.py tests/cases/signoff_log_failed.log
+	@echo "signoff-summary-bad: both bad logs were caught"
 
 signoff-lane: build/grd_lane/final.gds build/grd_lane/views/ready
 	$(call SIGNOFF_RUN,grd_lane)

@@ -280,39 +280,34 @@ proc boundary_pins {pin placement} {
   return [list $inside_drivers $inside_loads $outside_loads]
 }
 
-# Arrival at the boundary of an input, or required time at the boundary of an output, worst over edges
-proc boundary_time {pin placement direction side} {
+# Times at the boundary of an input (arrival at each inside load) or of an output (required time, the driver's
+# arrival plus the slack at a far load), each with the slack of its path, as a list of {time slack} in seconds
+proc boundary_times {pin placement direction side} {
   lassign [boundary_pins $pin $placement] drivers loads outside
-  set worst ""
+  set times {}
   if {$direction eq "input"} {
     foreach load $loads {
-      dict for {edge times} [edge_times $load $side] {
-        set arrival [lindex $times 0]
-        if {$worst eq "" || ($side eq "max" ? $arrival > $worst : $arrival < $worst)} {
-          set worst $arrival
-        }
+      dict for {edge pair} [edge_times $load $side] {
+        lappend times $pair
       }
     }
-    return $worst
+    return $times
   }
-  # The required time at the boundary is the driver's arrival plus the slack at the far load, on one edge.
   foreach driver $drivers {
     set launched [edge_times $driver $side]
     foreach load $outside {
-      dict for {edge times} [edge_times $load $side] {
+      dict for {edge pair} [edge_times $load $side] {
         if {![dict exists $launched $edge]} {
           continue
         }
-        set slack [lindex $times 1]
+        set slack [lindex $pair 1]
         set arrival [lindex [dict get $launched $edge] 0]
         set required [expr {$side eq "max" ? $arrival + $slack : $arrival - $slack}]
-        if {$worst eq "" || ($side eq "max" ? $required < $worst : $required > $worst)} {
-          set worst $required
-        }
+        lappend times [list $required $slack]
       }
     }
   }
-  return $worst
+  return $times
 }
 
 # Mean clock arrival at each instance's registers, from the procedure that the SDC sourced
@@ -381,29 +376,61 @@ foreach level {grd_lane grd_merge} {
       }
       set group [list $label $key]
 
-      set late [boundary_time $pin $placement $direction max]
-      set early [boundary_time $pin $placement $direction min]
-      if {$late eq "" || $early eq ""} {
+      set late [boundary_times $pin $placement $direction max]
+      set early [boundary_times $pin $placement $direction min]
+      if {![llength $late] || ![llength $early]} {
         lappend untimed $port
         continue
       }
 
-      # Outside delay as the partition sees it
-      if {$direction eq "input"} {
-        set outside_max [expr {$late - $mean}]
-        set outside_min [expr {$early - $mean}]
-      } else {
-        set outside_max [expr {$period + $mean - $setup_uncertainty - $late}]
-        set outside_min [expr {$mean + $hold_uncertainty - $early}]
+      # Outside delay as the partition sees it, worst over the pin's paths. Each path also gives the budget at
+      # which the inside would have no slack left: the outside delay plus the path's slack for setup, minus it
+      # for hold. A budget between the worst outside delay and that limit leaves both levels a share.
+      set outside_max ""
+      set limit_max ""
+      foreach pair $late {
+        lassign $pair time slack
+        if {$direction eq "input"} {
+          set outside [expr {$time - $mean}]
+        } else {
+          set outside [expr {$period + $mean - $setup_uncertainty - $time}]
+        }
+        set limit [expr {$outside + $slack}]
+        if {$outside_max eq "" || $outside > $outside_max} {
+          set outside_max $outside
+        }
+        if {$limit_max eq "" || $limit < $limit_max} {
+          set limit_max $limit
+        }
+      }
+      set outside_min ""
+      set limit_min ""
+      foreach pair $early {
+        lassign $pair time slack
+        if {$direction eq "input"} {
+          set outside [expr {$time - $mean}]
+        } else {
+          set outside [expr {$mean + $hold_uncertainty - $time}]
+        }
+        set limit [expr {$outside - $slack}]
+        if {$outside_min eq "" || $outside < $outside_min} {
+          set outside_min $outside
+        }
+        if {$limit_min eq "" || $limit > $limit_min} {
+          set limit_min $limit
+        }
       }
       set outside_max [expr {$outside_max * 1e9}]
       set outside_min [expr {$outside_min * 1e9}]
+      set limit_max [expr {$limit_max * 1e9}]
+      set limit_min [expr {$limit_min * 1e9}]
       if {[dict exists $results $group]} {
-        lassign [dict get $results $group] count worst_max worst_min
+        lassign [dict get $results $group] count worst_max worst_min - - inside_max inside_min
         dict set results $group [list [incr count] [expr {max($worst_max, $outside_max)}] \
-          [expr {min($worst_min, $outside_min)}] $budget_min $budget_max]
+          [expr {min($worst_min, $outside_min)}] $budget_min $budget_max [expr {min($inside_max, $limit_max)}] \
+          [expr {max($inside_min, $limit_min)}]]
       } else {
-        dict set results $group [list 1 $outside_max $outside_min $budget_min $budget_max]
+        dict set results $group [list 1 $outside_max $outside_min $budget_min $budget_max $limit_max $limit_min]
       }
     }
 
@@ -413,7 +440,7 @@ foreach level {grd_lane grd_merge} {
         set range [lsort -integer [dict get $bits $name]]
         set name "[lindex [split $name {[}] 0]\[[lindex $range 0]:[lindex $range end]\]"
       }
-      lassign $result count worst_max worst_min budget_min budget_max
+      lassign $result count worst_max worst_min budget_min budget_max inside_max inside_min
       set verdict ""
       set worst_max [format %.3f $worst_max]
       set worst_min [format %.3f [expr {$worst_min + 0.0}]]
@@ -425,7 +452,7 @@ foreach level {grd_lane grd_merge} {
         $placement $count $worst_max "<= $budget_max" $worst_min ">= $budget_min" $verdict]
       lappend budget_rows [join [list $level [csv_field $name] [string range $key 0 end-3] $placement $mode \
         [expr {$corner eq "slow" ? "SS" : "FF"}] $count $worst_max $budget_max $worst_min $budget_min \
-        [expr {$verdict eq "" ? "pass" : "fail"}]] ,]
+        [expr {$verdict eq "" ? "pass" : "fail"}] [format %.3f $inside_max] [format %.3f $inside_min]] ,]
     }
 
     # Scan ports are held by case analysis in functional mode, so they carry no path there.
@@ -447,7 +474,7 @@ if {![llength $budget_rows]} {
   incr failures
 }
 set table [open $out_dir/budgets.$corner.$mode.csv w]
-puts $table "level,group,key,placement,mode,corner,ports,max_ns,budget_max_ns,min_ns,budget_min_ns,verdict"
+puts $table "level,group,key,placement,mode,corner,ports,max_ns,budget_max_ns,min_ns,budget_min_ns,verdict,inside_max_ns,inside_min_ns"
 foreach row $budget_rows {
   puts $table $row
 }

@@ -31,43 +31,43 @@ name = "fakeram7_256x256"
 [[timing.port]]
 name = "vin_credit"
 modes = ["func"]
-output_ns = [-0.05, 0.4]
+output_ns = [-0.04, 0.5]
 
 [[timing.port]]
 name = "vin_release*"
 modes = ["func"]
-output_ns = [-0.03, 0.41]
+output_ns = [-0.035, 0.52]
 
 [[timing.port]]
 name = "vin_*"
 modes = ["func"]
-input_ns = [0.025, 0.57]
+input_ns = [0.03, 0.635]
 
 [[timing.port]]
 name = "fill_*"
 modes = ["func"]
-input_ns = [0.025, 0.68]
+input_ns = [0.03, 0.635]
 
 [[timing.port]]
 name = "rst_n"
 modes = ["func"]
-input_ns = [0.025, 0.55]
+input_ns = [0.025, 0.615]
 
 [[timing.port]]
 name = "flush_grant"
 modes = ["func"]
-input_ns = [0.025, 0.54]
+input_ns = [0.02, 0.595]
 
 [[timing.port]]
 name = "flush_*"
 modes = ["func"]
-output_ns = [-0.08, 0.5]
+output_ns = [-0.08, 0.47]
 
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 0.59]
-output_ns = [0.0, 0.45]
+input_ns = [-0.01, 0.62]
+output_ns = [-0.005, 0.48]
 
 [[timing.port]]
 name = "scan_*"
