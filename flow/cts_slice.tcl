@@ -546,8 +546,10 @@ repair_timing -setup -repair_tns 100 -setup_margin 0
 repair_timing -hold -hold_margin 20
 
 # Detailed placement
+# No optimize_mirroring here: it flipped some of the stations' clock delay buffers one way in one run and the
+# other way in the next from the same placement, and the different pin positions gave a different route. Two
+# runs without it gave the same database (release-1.1 record).
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 
 write_db $out_dir/cts.odb

@@ -279,7 +279,14 @@ foreach west_index [lsort [dict keys $channel_cells]] {
     odb::dbBox_create $region $fence_west [expr {round($margin * $dbu)}] $fence_east [$west yMax]
   }
   set group [odb::dbGroup_create $region stations_$west_index]
-  set cells [lsort -unique [dict get $channel_cells $west_index]]
+  # The cells go into the group in the order of their names. Sorted as handles, whose text carries the object's
+  # address, the order changed from run to run, and the clock tree stage, which takes the stations' registers in
+  # the group's order where their heights tie, built a different tree (release-1.1 record).
+  set names [dict create]
+  foreach inst [dict get $channel_cells $west_index] {
+    dict set names [$inst getName] $inst
+  }
+  set cells [lmap name [lsort -dictionary [dict keys $names]] {dict get $names $name}]
   foreach inst $cells {
     $group addInst $inst
     dict set stationed $inst 1
