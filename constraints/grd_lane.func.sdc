@@ -32,13 +32,14 @@ set outside [at_mean_arrival clk]
 # own path would have no slack left. The setup budget sits halfway between the two, to the nearest 5 ps, so that
 # the slice and the lane each keep half of the tightest path's slack. The hold budget sits halfway too, rounded
 # down to 5 ps, but at least 12 ps below the earliest outside delay: the lane's hold repair adds what that takes
-# from it. Figures from flat timing of the rederive layouts (scripts/budget_rule.py), in ps:
+# from it. No hold budget is more lenient than the one that the same ports keep in the shift mode (marked *), since
+# the flow repairs hold against these constraints only. Figures from flat timing of the rederive layouts (scripts/budget_rule.py), in ps:
 #
 #   Ports            Setup: outside   limit   budget   each keeps    Hold: outside   limit   budget
-#   fill_            538              729     635       96            55              8       30
-#   vin_             539              732     635       97            59              7       30
+#   fill_            538              729     635       96            55              8       25 *
+#   vin_             539              732     635       97            59              7       25 *
 #   rst_n            485              749     615      132            61             -3       25
-#   vin_credit       317              681     500      182           -26            -46      -40
+#   vin_credit       317              681     500      182           -26            -46      -50 *
 #   vin_release      346              690     520      172           -21            -33      -35
 #   flush_ (out)     437              508     470       36           -66            -71      -80
 #   flush_grant      446              741     595      148            65            -23       20
@@ -51,17 +52,17 @@ set outside [at_mean_arrival clk]
 # Visibility and fill buses from the top
 set fill [get_ports {fill_valid fill_slot fill_addr* fill_data*}]
 set_input_delay {*}$outside -max 635 $fill
-set_input_delay {*}$outside -min 30 $fill
+set_input_delay {*}$outside -min 25 $fill
 set visibility [get_ports {vin_valid vin_sample* vin_phase* vin_cell* vin_first vin_last vin_slot vin_buffer
   vin_refill}]
 set_input_delay {*}$outside -max 635 $visibility
-set_input_delay {*}$outside -min 30 $visibility
+set_input_delay {*}$outside -min 25 $visibility
 set_input_delay {*}$outside -max 615 [get_ports rst_n]
 set_input_delay {*}$outside -min 25 [get_ports rst_n]
 
 # Credits and releases to the top
 set_output_delay {*}$outside -max 500 [get_ports vin_credit]
-set_output_delay {*}$outside -min -40 [get_ports vin_credit]
+set_output_delay {*}$outside -min -50 [get_ports vin_credit]
 set_output_delay {*}$outside -max 520 [get_ports vin_release*]
 set_output_delay {*}$outside -min -35 [get_ports vin_release*]
 

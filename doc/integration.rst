@@ -74,7 +74,8 @@ the slice no more than its margin on every segment, however much slack the segme
 segment-sharing rule (Tislit-GRD plan, Port budgets): flat timing gives, for each port group over every placement,
 the worst delay outside the partition and the limit at which the partition's own tightest path has no slack left;
 the setup budget sits halfway between them, to the nearest 5 ps, and the hold budget halfway too, rounded down to
-5 ps but at least 12 ps below the earliest outside delay. ``scripts/budget_rule.py`` computes them from the flat
+5 ps but at least 12 ps below the earliest outside delay, and never more lenient than the hold budget that
+the same ports keep in the shift mode, since the flow repairs hold against the functional constraints only. ``scripts/budget_rule.py`` computes them from the flat
 timing tables; the present ones come from the rederive layouts, and the constraints files carry the table next to
 the budgets. The sign-off configuration of each partition holds its SDC to them, and both partitions are rebuilt
 and signed off against them in the release-1.1 run.
@@ -95,10 +96,10 @@ and the wire their share.
 Ports                                       Dir   Setup budget  Worst built, setup     Hold budget  Worst built,
                                                                                                     hold
 ==========================================  ====  ============  =====================  ===========  ===============
-lane ``fill_*``                             in    635 ps        538 ps (``u_lane3``)   30 ps        55 ps
-lane ``vin_*``                              in    635 ps        539 ps (``u_lane3``)   30 ps        59 ps
+lane ``fill_*``                             in    635 ps        538 ps (``u_lane3``)   25 ps        55 ps
+lane ``vin_*``                              in    635 ps        539 ps (``u_lane3``)   25 ps        59 ps
 lane ``rst_n``                              in    615 ps        485 ps (``u_lane3``)   25 ps        61 ps
-lane ``vin_credit``                         out   500 ps        317 ps (``u_lane3``)   -40 ps       -26 ps
+lane ``vin_credit``                         out   500 ps        317 ps (``u_lane3``)   -50 ps       -26 ps
 lane ``vin_release*``                       out   520 ps        346 ps (``u_lane3``)   -35 ps       -21 ps
 lane ``flush_*`` outputs                    out   470 ps        437 ps (``u_lane0``)   -80 ps       -66 ps
                                                                                                     (``u_lane1``)
@@ -109,13 +110,13 @@ merge ``flush0_*`` to ``flush2_*``, bits    in    700, 655,     646, 551, 443 ps
 144 to 287                                        590 ps
 merge ``flush0_*`` to ``flush2_*``, rest    in    460, 475,     229 ps                 20, 10,      31 ps
                                                   455 ps                               20 ps
-merge ``flush3_*``                          in    555 ps        388 ps                 40 ps        84 ps
-merge ``flushk_req``                        in    690 ps        638 ps                 55 ps        119 ps
-merge ``flushk_grant``                      out   540 ps        403 ps                 -5 ps        43 ps
-merge ``rst_n``                             in    590 ps        458 ps                 95 ps        213 ps
-merge ``tile_close_*``                      in    620 ps        529 ps                 85 ps        186 ps
-merge ``tile_free_*``                       out   335 ps        217 ps                 5 ps         90 ps
-merge ``drain_*`` outputs                   out   505 ps        388 ps                 5 ps         41 ps
+merge ``flush3_*``                          in    555 ps        388 ps                 25 ps        84 ps
+merge ``flushk_req``                        in    690 ps        638 ps                 25 ps        119 ps
+merge ``flushk_grant``                      out   540 ps        403 ps                 -10 ps       43 ps
+merge ``rst_n``                             in    590 ps        458 ps                 25 ps        213 ps
+merge ``tile_close_*``                      in    620 ps        529 ps                 25 ps        186 ps
+merge ``tile_free_*``                       out   335 ps        217 ps                 -10 ps       90 ps
+merge ``drain_*`` outputs                   out   505 ps        388 ps                 0 ps         41 ps
 merge ``drain_ready``                       in    445 ps        403 ps                 -25 ps       -4 ps
 merge ``scan_in*`` (functional mode)        in    575 ps        526 ps                 -25 ps       -3 ps
 merge ``scan_out*`` (functional mode)       out   410 ps        339 ps                 -25 ps       47 ps

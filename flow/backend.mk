@@ -71,10 +71,11 @@ build/%/route.odb: build/%/route.hash build/%/cts.odb
 	@cat build/$*/reports/route.summary build/$*/reports/route.time
 
 # Repair on extracted parasitics, with incremental placement and routing, judged on the extraction of its own
-# route: a round that leaves a pin over the slew limit gets a second round, and the stage fails after that.
+# route: a round that leaves a pin over the slew limit or a negative setup or hold slack gets a second round, and
+# the stage fails after that.
 build/%/eco.hash: FORCE | build/%/route.odb
 	@scripts/stamp.sh $@ "$(subst ",,$(call backend_env,$*)) $(ECO_SKIP_$*) $(ECO_ENV_$*)" build/$*/route.hash \
-	  flow/extract.tcl flow/eco.tcl flow/eco.sh flow/slew_judge.tcl
+	  flow/extract.tcl flow/eco.tcl flow/eco.sh flow/eco_judge.tcl
 
 build/%/eco.odb: build/%/eco.hash build/%/route.odb
 	$(if $(ECO_SKIP_$*),cp build/$*/route.odb $@,$(call backend_env,$*) $(ECO_ENV_$*) OPENROAD="$(OPENROAD)" \

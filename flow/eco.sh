@@ -1,7 +1,7 @@
 #!/bin/bash
-# ECO stage of one level: repair on the routed level's extraction, route again, extract the result and judge its
-# slew on those wires. A round whose extracted slew is over the limit gets a second round from its own
-# extraction; the stage fails if the second is over the limit too. Environment as for flow/eco.tcl; OPENROAD is
+# ECO stage of one level: repair on the routed level's extraction, route again, extract the result and judge it on
+# those wires (slew at SS, setup at SS, hold at FF). A round that fails the judge gets a second round from its own
+# extraction; the stage fails if the second fails too. Environment as for flow/eco.tcl; OPENROAD is
 # the OpenROAD command line and OUT_DIR the level's build folder.
 set -u
 reports=$OUT_DIR/reports
@@ -18,13 +18,13 @@ for round in 1 2; do
   ECO_FROM=$from ECO_TO=$to openroad_run $to.log flow/eco.tcl || exit 1
   EXTRACT_STAGE=$to openroad_run extract_$to.log flow/extract.tcl || exit 1
   { echo "round $round"; cat "$reports/$to.summary"; } >> "$reports/eco.summary"
-  if JUDGE_STAGE=$to openroad_run slew_$to.log flow/slew_judge.tcl; then
-    grep '^slew judge' "$OUT_DIR/slew_$to.log" | tee -a "$reports/eco.summary"
+  if JUDGE_STAGE=$to openroad_run judge_$to.log flow/eco_judge.tcl; then
+    grep '^eco judge' "$OUT_DIR/judge_$to.log" | tee -a "$reports/eco.summary"
     cp "$OUT_DIR/$to.odb" "$OUT_DIR/eco.odb"
     exit 0
   fi
-  grep '^slew judge' "$OUT_DIR/slew_$to.log" | tee -a "$reports/eco.summary"
+  grep '^eco judge' "$OUT_DIR/judge_$to.log" | tee -a "$reports/eco.summary"
   from=$to
 done
-echo "eco: slew over the limit after two rounds, see $reports/eco2_slew.rpt" | tee -a "$reports/eco.summary"
+echo "eco: the second round fails the judge too, see $reports/eco2_judge.rpt" | tee -a "$reports/eco.summary"
 exit 1

@@ -9,11 +9,13 @@ between the two, so that the slice and the partition each keep half of the tight
     setup:  budget = (worst outside + inside limit) / 2, to the nearest 5 ps
     hold:   budget = (earliest outside + inside limit) / 2, rounded down to 5 ps, but at least 12 ps below the
             earliest outside delay, since the partition's hold repair can add the difference inside at little
-            cost while a slice route can take that much away.
+            cost while a slice route can take that much away; and never above the hold budget that the same
+            ports keep in the shift mode, since the flow repairs hold against the functional constraints only.
 
 Usage: budget_rule.py FLAT_DIR [FLAT_DIR ...]   (each holding budgets.csv with the inside limit columns)
 """
 import csv
+import fnmatch
 import math
 import sys
 from pathlib import Path
@@ -21,11 +23,23 @@ from pathlib import Path
 HOLD_OUTSIDE_MIN_NS = 0.012
 
 
+def shift_hold(shift_holds, level, group, key):
+    """Shift-mode hold budget of a functional port group: the shift entry of the same name, else the first shift
+    entry whose pattern covers the group's name, else the catch-all."""
+    if (level, group, key) in shift_holds:
+        return shift_holds[(level, group, key)]
+    for (other_level, pattern, other_key), budget in sorted(shift_holds.items()):
+        if other_level == level and other_key == key and pattern != "*" and fnmatch.fnmatchcase(group, pattern):
+            return budget
+    return shift_holds.get((level, "*", key))
+
+
 def main():
     if len(sys.argv) < 2:
         print("usage: budget_rule.py FLAT_DIR [FLAT_DIR ...]")
         return 2
     groups = {}
+    shift_holds = {}
     for folder in sys.argv[1:]:
         path = Path(folder) / "budgets.csv"
         if not path.is_file():
@@ -37,6 +51,8 @@ def main():
             print(f"budget_rule: {path} has no inside limit columns")
             return 1
         for row in rows:
+            if row["mode"] == "shift":
+                shift_holds.setdefault((row["level"], row["group"], row["key"]), float(row["budget_min_ns"]))
             if row["mode"] != "func":
                 continue
             key = (row["level"], row["group"], row["key"])
@@ -56,6 +72,11 @@ def main():
         share = (e["limit_max"] - e["out_max"]) / 2
         hold = math.floor(round((e["out_min"] + e["limit_min"]) / 2 / 0.005, 6)) * 0.005
         hold = min(hold, math.floor(round((e["out_min"] - HOLD_OUTSIDE_MIN_NS) / 0.005, 6)) * 0.005)
+        shift = shift_hold(shift_holds, level, group, key)
+        if shift is None:
+            print(f"budget_rule: no shift-mode hold budget for {level} {group} {key}")
+            return 1
+        hold = min(hold, shift)
         print(f"{level:9s} {group:22s} {key:6s} | {e['out_max']:7.3f} {e['limit_max']:7.3f} {e['budget'][1]:>6s}"
               f" {setup:6.3f} {share * 1000:6.1f} | {e['out_min']:7.3f} {e['limit_min']:7.3f} {e['budget'][0]:>6s}"
               f" {hold:6.3f} {(e['out_min'] - hold) * 1000:5.1f} {(hold - e['limit_min']) * 1000:5.1f}")

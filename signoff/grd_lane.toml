@@ -31,7 +31,7 @@ name = "fakeram7_256x256"
 [[timing.port]]
 name = "vin_credit"
 modes = ["func"]
-output_ns = [-0.04, 0.5]
+output_ns = [-0.05, 0.5]
 
 [[timing.port]]
 name = "vin_release*"
@@ -41,12 +41,12 @@ output_ns = [-0.035, 0.52]
 [[timing.port]]
 name = "vin_*"
 modes = ["func"]
-input_ns = [0.03, 0.635]
+input_ns = [0.025, 0.635]
 
 [[timing.port]]
 name = "fill_*"
 modes = ["func"]
-input_ns = [0.03, 0.635]
+input_ns = [0.025, 0.635]
 
 [[timing.port]]
 name = "rst_n"
