@@ -12,13 +12,24 @@ halves, through a split and a join station in the channels.
 
 ## Targets and results
 
-**Main is signed off at every level.** Both partitions were rebuilt against port budgets derived again from the
-built segments, and the slice on them with a slew margin in its ECO repair, all at commit `cf904c4` (flow and
-sources unchanged since), by `make` at the pinned thread counts (partitions 4, slice 8). Whole `signoff run --record`
-runs of each level gave **SIGNOFF PASS for `grd_lane`, `grd_merge` and `grd_slice`** (rederive record), and the
-project's own checks pass on the same final layouts: flat timing of every bus segment and every port budget in all
-four lane placements, scan shift, latency and four-state reset on the final gate netlists, and the SLVT share.
-Release 1.0 (`da4a0c6`) signed off the partitions only, and its slice gave SIGNOFF FAIL on IR drop.
+**Main is not yet signed off by a clean `make signoff`.** The verdicts in the table come from the rederive build:
+both partitions and the slice built by `make` at commit `cf904c4` in a working build folder, stage by stage, and
+each level signed off there by a whole `signoff run --record` (SIGNOFF PASS for `grd_lane`, `grd_merge` and
+`grd_slice`, rederive record). Main has changed the build since: port budgets by a segment-sharing rule, an ECO
+stage judged on its own extracted wires, and a slice floorplan and clock tree that repeat exactly.
+
+Release 1.1 is one clean `make signoff` of `328a367` (`runs/release-1.1.rst`): `grd_lane` SIGNOFF PASS (setup
++14.1 ps, hold +3.6 ps), **`grd_merge` SIGNOFF FAIL** on slack (setup -0.8 ps at SS on an internal path after the
+ECO's route, and shift-mode hold -9.3 ps at FF on `tile_close_count`, whose functional hold budget the rule had made
+more lenient than the shift mode's). The causes are fixed in `02608fb` (hold budgets capped at the shift mode's; the
+ECO's judge also reads setup and hold on its own extraction) and are not yet through a clean build. The slice's
+layout in the release build, and a second build of its route, ECO and finish stages from the same clock tree, are
+identical (DEF, netlist and parasitics).
+
+Repeatability: from the same clock-tree database the slice's route stage repeats exactly at 8 threads (three runs,
+identical extraction and final netlist). Before `328a367` the slice's floorplan and clock tree did not: its station
+groups took their cells in the order of their handles' addresses, and the mirroring after the clock tree flipped
+some of the stations' clock delay buffers differently from run to run, so two clean builds could route differently.
 
 Every figure below comes from the rederive run (`runs/rederive.rst`) unless its Run column names another;
 `runs/runs.rst` has the table of runs. Power and IR rest on the SRAMs' typical-only Liberty and are estimates.
@@ -52,9 +63,8 @@ Cells against the requirements' estimates, without fill and taps:
 | slice | 122,000 | 103,764 | 141,066 |
 
 The locked cell limits are twice these estimates on purpose, because synthesis settings alone move the count by
-half. `.ci/run` in a fresh clone of `bea4544` with an empty `HOME` gave "ci: 11 passed, 0 failed" in 1,312 s at 4
-threads on this machine with nothing else running, against an aim of 20 minutes; it runs its steps one after
-another (1,417 s on the last landing).
+half. `.ci/run` in a fresh clone of `328a367` with an empty `HOME` gave "ci: 12 passed, 0 failed" in 822 s at 4
+threads, with the release-1.1 build running beside it, within the aim of 20 minutes.
 
 ## Status
 
@@ -66,8 +76,9 @@ Closed since release 1.0:
 - Slice sign-off: the slice gives SIGNOFF PASS by a whole run on a layout built by `make` (rederive record). IR
   drop is 2.34% on `VDD` against 2.4% with main's three-cut stacks (release: 2.57%), DRC passes on the check's
   sampled windows, and LVS traces the GDS to the cells' pins (the kit has no LVS deck).
-- Port budgets: each partition port budget is the worst figure of its port group in flat timing of built layouts,
-  with about 30 ps of setup and 10 ps of hold margin. Five were derived again from the finished pin-bands layouts,
+- Port budgets (rederive build): each partition port budget was the worst figure of its port group in flat timing of built layouts,
+  with about 30 ps of setup and 10 ps of hold margin; main now sets them by the segment-sharing rule (Tislit-GRD
+  plan, Port budgets). Five were derived again from the finished pin-bands layouts,
   where three lines missed (the lane's grant at `u_lane0` by 48 ps, 110 ps of whose outside delay was clock skew;
   its credit's hold by 8 ps; the merge's scan inputs' hold by 7 ps) and two had no margin left. Both partitions were
   rebuilt and signed off against them, and flat timing of the rebuilt layouts passes every segment and every budget
@@ -90,8 +101,12 @@ Open:
   specification was found that can catch it (rederive record).
 - Slice IR margin: 0.06 points under the 2.4% limit on `VDD` (worst at `u_lane3`), at the assumed bump map of the
   integration notes; a change to the top's cells or to the bump map can cross it.
-- The slice's route at 8 threads does not repeat exactly: two runs on the same inputs ended their route stage with
-  8 and 5 violations, from the same placement and clock tree (earlier record); not measured again.
+- Slew on the crossings by construction: the route stage's own extraction of the rederive slice has 30 pins over
+  288 ps (90% of the limit) and 11 over 320 ps, worst 425.3 ps, on repeater segments across `u_lane1` whose ends
+  climb about 60 um on M3 from the repeater rows to the M6 track (global route guides; 6.05 kOhm and 49 fF on one
+  such net). The ECO stage repairs them on the extracted wires and now judges its own result (a second round, then
+  failure, while any pin is over 320 ps); the target of 288 ps at the route stage needs repeater rows at the track's
+  height or climbs kept on M5 and M7, which are not built (release-1.1 record).
 - In a four-state gate simulation, synthesis's folding of a synchronous reset under a mux on the flop's own output
   leaves a dispatcher use count unknown through reset, and `apb_pready` unknown at the first tap write. The gate
   latency test therefore starts its flops two-state; the fix belongs to synthesis.
@@ -99,7 +114,6 @@ Open:
   OpenSTA, so the flow leaves gated registers untimed in shift (sign-off times them).
 - The bench's buffer-round check pins the design's cycle timing from the plan's round, and accepts 251 cycles only
   for a piece in `u_lane3`, which the bench cannot tell apart from the other lanes.
-- CI takes about 22 minutes (1,312 s), over the 20-minute aim.
 
 Closed earlier: the specification and review table, the reference model, the RTL, the testbench, sign-off's function
 checks at every level, the own RTL tests, the lane's clock-pin slew, the slice's clock-pin slew and port skew, the
