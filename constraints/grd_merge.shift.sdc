@@ -34,13 +34,14 @@ set from_neighbours [get_ports {rst_n flush*_valid flush*_data* flush*_origin* f
 set_input_delay {*}$outside -max 3000 $from_neighbours
 set_input_delay {*}$outside -min 25 $from_neighbours
 
-# Cells 4 to 7 of flush ports 0 to 2 keep their functional hold budget of 80 ps.
+# Cells 4 to 7 of flush ports 0 to 2 keep their functional hold budget of 55 ps. At 80 ps, the earlier functional
+# figure, flat timing of release 1.1 read 79 ps outside on flush2_ at FF in this mode.
 foreach port {0 1 2} {
   set far {}
   for {set bit 144} {$bit < 288} {incr bit} {
     lappend far "flush${port}_data\[$bit\]"
   }
-  set_input_delay {*}$outside -min 80 [get_ports $far]
+  set_input_delay {*}$outside -min 55 [get_ports $far]
 }
 
 set to_neighbours [get_ports {flush*_grant tile_free_valid tile_free_buffer}]
