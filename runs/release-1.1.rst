@@ -17,7 +17,112 @@ What the release carries beyond the rederive run (``cf904c4``):
 - the release run's summary of every step;
 - a slice floorplan and clock tree that repeat exactly (``328a367``, below).
 
-RESULTS
+Verdicts
+--------
+
+=========================  ==========================================================================================
+Level or check             Result
+=========================  ==========================================================================================
+grd_lane                   **SIGNOFF PASS** (28 passed): setup +14.1 ps (func SS), hold +3.6 ps (shift FF), clock-pin
+                           slew 39.6 ps, port skew 18.5 ps, IR 0.51%, utilization 60.3%, mutants 100 / 100
+grd_merge                  **SIGNOFF FAIL** (27 passed; failed: slack): setup -0.8 ps at func SS
+                           (``row_line[2]`` to ``u_cleared.read_cleared[4]``, 1 of 11,135 endpoints); hold -9.3 ps at
+                           shift FF and -4.9 ps at shift TT (``tile_close_count[5]`` to ``close_count[5]``, 24 and 17
+                           endpoints); every other check passed (IR 0.32%, clock-pin slew 35.0 ps, mutants 96.7 / 100)
+grd_slice                  the whole run was still running when this record was committed
+own checks                 own tests on RTL pass (``run_own: PASS``); on the final gate netlists pass (latency 3 of 4 and 3
+                           of 3 cycles, no control output unknown after reset, latency run 630 s); scan shift passes
+                           through 5, 6 and 29 chains; SLVT share passes (lane 7.6%, merge 9.7%, top 8.0%, slice
+                           8.1%); **flat timing fails** one budget line (below)
+=========================  ==========================================================================================
+
+The tool's lines::
+
+    SIGNOFF PASS grd_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF FAIL grd_merge (not signed off): 27 passed; failed: slack; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The run ended after 7,551 s (2 h 6 min) with make's exit status 2 and its summary::
+
+    sign-off grd_lane                                          PASS
+    sign-off grd_merge                                         FAIL (FAIL)
+    sign-off grd_slice                                         FAIL (verdict line missing: 0 of 1)
+    own tests on RTL (latency, lane rules, four-state reset)   PASS
+    own tests on the final gate netlists                       PASS
+    scan shift (lane, merge, slice)                            PASS
+    SLVT share                                                 PASS
+    flat timing                                                FAIL (FAIL)
+    RELEASE FAIL: 4 of 9 items failed
+
+The slice's sign-off did not run inside it: ``signoff-slice`` depended on ``signoff-merge``, and ``make -k`` skips a
+target whose prerequisite failed. It was run by hand afterwards in the same clone and build folder with the same
+command (``signoff run signoff/grd_slice.toml -j 8 --record --out build/signoff/grd_slice``); ``154673e`` lets a
+release run go on to the slice's sign-off after a partition's fails.
+
+Stages (flow reports; WNS / TNS / hold in ps)
+---------------------------------------------
+
+=========  =====================  ============================  ============================
+Level      Stage                  Release 1.1 (``328a367``)      Rederive (``cf904c4``)
+=========  =====================  ============================  ============================
+grd_lane   placement              +18.0 / 0 / +14.8              -12.0 / -12 / +14.8
+grd_lane   global route, repaired +19.3 / 0 / +9.3               (not recorded)
+grd_lane   ECO (1 round), final   +14.1 / 0 / +9.3, 176 cells    +32.9 / 0 / +9.2
+grd_merge  placement              -53.2 / -2,082 / +15.7         -38.2 / -1,126 / +20.7
+grd_merge  global route, repaired +16.3 / 0 / +9.9               (not recorded)
+grd_merge  ECO (1 round), final   -0.8 / -0.8 / -4.6, 213 cells  +8.5 / 0 / +8.2
+grd_slice  placement              +49.9 / 0 / +28.8              +49.9 / 0 / +28.8
+grd_slice  clock tree             +34.7 / 0 / +2.4               +36.5 / 0 / +2.7
+grd_slice  global route, repaired +15.6 / 0 / +10.7, 0 viol.     +16.6 / 0 / +10.3, 0 viol.
+grd_slice  ECO (1 round), final   +46.9 / 0 / +9.9, 30 cells     +44.0 / 0 / +11.4, 32 cells
+=========  =====================  ============================  ============================
+
+Times: route stages 1,405 s (lane), 1,552 s (merge), 1,617 s (slice); ECO stages 1,140, 1,200 and 1,233 s; the
+slice's layout took from 18:41 (floorplan) to 19:38 (final database); the partitions were ready at 18:36 and 18:41,
+46 and 51 minutes after the start (17:50).
+
+The merge's misses
+------------------
+
+The merge's ECO round read +25.1 / +8.9 ps on its estimate and -0.8 / -4.6 ps on its own routed and extracted
+wires; the judge of this release checked slew only, so the stage passed it on. The shift-mode hold miss comes from
+the budget rule: ``tile_close_`` inputs took a functional hold budget of 85 ps by the rule while the shift mode kept
+25 ps, and the flow repairs hold against the functional constraints only, so nothing padded those inputs for the
+shift mode. ``02608fb`` caps every functional hold budget at the shift mode's for the same ports and makes the
+judge read setup at SS and hold at FF on the round's extraction as well (a second round, then failure). On this
+release's ECO databases the new judge fails the merge (setup -0.8, hold -4.6 ps) and passes the lane (+14.1 / +9.3
+ps).
+
+The merge alone was then built at ``02608fb`` by ``make`` in a checkout of its own with an empty build folder (4
+threads; ECO one round, 245 cells added, judge +4.3 / +7.3 ps; 3,682 s to its views) and signed off by a whole run
+with its own ``--out``::
+
+    SIGNOFF PASS grd_merge: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+setup +4.3 ps (func SS), hold +8.3 ps (shift FF), IR 0.33%, clock-pin slew 35.1 ps, port skew 34.6 ps, 28,942
+cells, utilization 56.7%. Its placement read -53.2 ps, as in the release. This merge is not the one that
+``154673e`` builds (that commit changes the merge's shift-mode far-bit budgets again), and no slice has been built
+on it.
+
+The merge's placement (-53.2 ps, TNS -2.08 ns) also misses the requirement of placement timing within 5% of the
+period (-45 ps); the rule moved its flush inputs' setup budgets from 330 to 455 to 475 ps, which leaves its own
+paths from those pins less time.
+
+Second build of the slice
+-------------------------
+
+The slice's route, ECO and finish stages were run a second time in another folder, from the release build's
+clock-tree database and partitions (``328a367``, 8 threads), beside the release build's own slice route. Its route
+guides, final DEF, final netlist and final SPEF (but its date line) are identical to the release build's; route
+1,627 s, ECO 1,225 s. Judged on its own::
+
+    signoff run signoff/grd_slice.toml --only electrical,slack,clocks -j 4 --out (its own folder)
+    SIGNOFF PARTIAL grd_slice (not signed off): 3 passed
+
+slack passed (setup +46.9 ps at func SS, hold +9.9 ps at FF), clocks passed (clock-pin slew 43.3 ps, port skew
+16.9 ps), electrical passed (no pin over 320 ps; worst ``wire3674/A`` 300.4 ps at SS), in 137 s. Flat timing of
+the second layout (``make flat-timing`` with its own folder, 291 s) gave the release build's figures line for line,
+including its one failing line (below).
+
 
 Why the slice's detailed route did not repeat
 ---------------------------------------------
@@ -90,3 +195,39 @@ track's height, a rule that keeps the climb on M5 and M7, or layer figures fitte
 reveal. None was built in this release. What the release does build is the ECO's judge:
 the ECO stage extracts its own routed result and repairs again, or fails, while any pin is over the limit at SS.
 On the rederive databases the judge fails the route stage's extraction (11 pins over) and passes the final layout.
+
+Release 1.1's slice reads the same way: its route stage's own extraction has 30 pins over 288 ps and 6 over 320 ps,
+worst ``wire4598/A`` 449.1 ps and ``wire3674/A`` 413.6 ps; the ECO's round (30 cells on 60 nets) brought the worst
+to 300.4 ps (``wire3674/A``, sign-off of the second build), over the 288 ps asked for and under the limit.
+
+Port budgets and flat timing
+----------------------------
+
+The budgets of ``328a367`` come from the segment-sharing rule applied to flat timing of the rederive layouts
+(``scripts/budget_rule.py``; Tislit-GRD plan, Port budgets). Flat timing of the release layouts (``make
+flat-timing``, all four sessions, final netlists with extracted parasitics) and of the second slice build gave the
+same figures:
+
+- Segments: every segment meets in all four lane placements; setup worst +178.8 ps (``tile_free``; the rederive
+  layouts' worst was +132.0 ps, the flush bus of ``u_lane0``), hold worst +6.4 ps (``release`` of ``u_lane0``; was
+  +21.2 ps).
+- Budget lines: one fails, the merge's far ``flush2_`` bits in the shift mode at FF (79 ps outside against the shift
+  mode's 80 ps, a figure carried from the earlier functional budget; ``154673e`` sets it to the functional 55 ps).
+  In the functional mode every line holds with at least 49 ps of setup margin (the merge's ``drain_ready`` and the
+  lane's ``scan_in``). Lines under the 30 ps setup and 8 ps hold margins asked for: the lane's ``scan_in`` in the
+  shift mode (18 ps of setup, a 3,150 ps budget not set by the rule), ``vin_release`` of ``u_lane0`` (1 ps of hold in
+  the shift mode against -30 ps, 6 ps in the functional mode against -35 ps), and the merge's catch-all inputs in
+  the shift mode (2 ps).
+
+``vin_release`` shows the limit of the rule's hold share: its earliest outside delay at ``u_lane0`` was -21 ps in the
+rederive layouts and -29 ps here, 8 ps of the 12 ps that the rule leaves the outside. The generated tables in the
+plan and the integration notes come from this run (``make bus-tables``).
+
+Open after this release
+-----------------------
+
+- The merge's two misses, and the flat-timing line, are fixed in ``02608fb`` and ``154673e`` but not yet through a
+  clean build; the next release run is one ``make signoff`` of main.
+- The shift mode's budgets are not set by the rule, and lines there keep less than the margins asked for.
+- The crossings' slew on the route stage's own extraction (above).
+- The merge's placement timing (-53.2 ps against -45 ps).

@@ -104,6 +104,16 @@ rederive            cf904c4     grd_slice    clock tree    +36.5      0         
 rederive            cf904c4     grd_slice    global route  +16.6      0           +10.3      0         0      75,722
 rederive            cf904c4     grd_slice    ECO, final    +44.0      0           +11.4      0         0      75,729
 rederive            cf904c4     grd_slice    sign-off      +44.0      0           +11.4      n/a       0      75,729
+release-1.1         328a367     grd_lane     placement     +18.0      0           +14.8      0         n/a    6,108
+release-1.1         328a367     grd_lane     ECO, final    +14.1      0           +9.3       0         0      6,636
+release-1.1         328a367     grd_lane     sign-off      +14.1      0           +3.6       n/a       0      6,636
+release-1.1         328a367     grd_merge    placement     -53.2      -2.082      +15.7      0         n/a    9,436
+release-1.1         328a367     grd_merge    ECO, final    -0.8       -0.001      -4.6       0         0      9,903
+release-1.1         328a367     grd_merge    sign-off      -0.8       -0.001      -9.3       n/a       0      9,903
+release-1.1         328a367     grd_slice    placement     +49.9      0           +28.8      n/a       n/a    75,128
+release-1.1         328a367     grd_slice    clock tree    +34.7      0           +2.4       n/a       n/a    75,715
+release-1.1         328a367     grd_slice    global route  +15.6      0           +10.7      0         0      75,723
+release-1.1         328a367     grd_slice    ECO, final    +46.9      0           +9.9       0         0      75,730
 ==================  ==========  ===========  ============  =========  ==========  =========  ========  =====  ==========
 
 The slice's figures of the placement run are not meaningful: its partitions were timed from views written before their
@@ -130,5 +140,7 @@ routing, electrical, slack and clocks only. The rederive line at cf904c4 is a wh
 layout (SIGNOFF OPEN on the two pending slew pins; DRC on the check's 202 sampled windows). The other rederive
 lines are both partitions and the slice built again at cf904c4 on the re-derived budgets; their sign-off lines are
 whole recorded runs (SIGNOFF PASS at each level).
+The release-1.1 lines are the clean build of 328a367 (release-1.1.rst); the merge's sign-off hold is the shift
+mode's at FF, where it failed.
 The merge's lines at b160a45 were built again at 239722d (its ECO stage reran for the changed script) with the same
 figures.

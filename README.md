@@ -8,7 +8,7 @@ the lane partition `grd_lane`, hardened once and placed four times, the merge pa
 top `grd_slice`, with 28 SRAMs in all. The flush buses of the three western lanes cross the lanes east of them in two
 halves, through a split and a join station in the channels.
 
-![The finished slice with its M6 (blue) and M7 (pink) wires over the four lanes, the merge and in the channels](runs/slice_routing_rederive.png)
+![Release 1.1 slice with its M6 (blue) and M7 (pink) wires over the four lanes, the merge and in the channels (drawn from the second build of its route, ECO and finish, whose layout is identical to the release build's)](runs/slice_routing_release-1.1.png)
 
 ## Targets and results
 
@@ -31,36 +31,37 @@ identical extraction and final netlist). Before `328a367` the slice's floorplan 
 groups took their cells in the order of their handles' addresses, and the mirroring after the clock tree flipped
 some of the stations' clock delay buffers differently from run to run, so two clean builds could route differently.
 
-Every figure below comes from the rederive run (`runs/rederive.rst`) unless its Run column names another;
-`runs/runs.rst` has the table of runs. Power and IR rest on the SRAMs' typical-only Liberty and are estimates.
+The table gives release 1.1's figures: the clean build of `328a367` (`runs/release-1.1.rst`, run "release-1.1"),
+with the rederive build's figure beside a miss where it passed. `runs/runs.rst` has the table of runs. Power and IR
+rest on the SRAMs' typical-only Liberty and are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS, 0.909 ns, 27 ps uncertainty, 5% OCV | slack >= 0 | lane +32.9 ps, merge +8.5 ps, slice +44.0 ps, by sign-off | rederive |
-| Hold at FF, 8 ps uncertainty | slack >= 0 | lane +9.2 ps, merge +8.2 ps, slice +11.4 ps, by sign-off | rederive |
-| Placement timing within 5% of the period | WNS >= -45 ps | lane -12.0 ps, merge -38.2 ps; slice +49.9 ps | rederive |
-| Slice global route without overflow | 0 at the flow's adjustment | 0 at no further adjustment; route and ECO stages ended with 0 violations | rederive |
-| Bus segments and port budgets (flat timing, four placements) | every segment meets, every budget holds | every segment meets (setup worst +132.0 ps, flush of `u_lane0`; hold worst +21.2 ps); every budget line holds, least margin 22 ps for setup and 6 ps for hold | rederive |
+| Setup at SS, 0.909 ns, 27 ps uncertainty, 5% OCV | slack >= 0 | lane +14.1 ps; **merge -0.8 ps** (one internal path; rederive +8.5); slice +46.9 ps (sign-off's slack check of the second, identical build) | release-1.1 |
+| Hold at FF, 8 ps uncertainty | slack >= 0 | lane +3.6 ps (shift FF); **merge -9.3 ps** (shift FF, `tile_close_count`; rederive +8.2); slice +9.9 ps (same) | release-1.1 |
+| Placement timing within 5% of the period | WNS >= -45 ps | lane +18.0 ps, **merge -53.2 ps** (rederive -38.2); slice +49.9 ps | release-1.1 |
+| Slice global route without overflow | 0 at the flow's adjustment | 0 at no further adjustment; route and ECO stages ended with 0 violations | release-1.1 |
+| Bus segments and port budgets (flat timing, four placements) | every segment meets, every budget holds | every segment meets (setup worst +178.8 ps, `tile_free`; hold worst +6.4 ps, release of `u_lane0`); **one budget line fails**: the merge's far `flush2_` bits in the shift mode at FF, 79 ps outside against 80 | release-1.1 |
 | Throughput, runs of four, no misses | >= 110.9 per 1,000 cycles | 125.0 (bench workload); 115.9 at 40 visibilities a subtile, the smallest that meets it (107.9 at 36) | sign-off bench, `tb/run_subtiles.sh` |
-| Visibility port to `u_lane3` input register | <= 4 cycles | 3 on RTL; 3 on the final gate netlists | own tests `latency_tb`, `run_gates.sh` (rederive) |
-| `u_lane0` flush output to merge input | <= 3 cycles | 3 on RTL; 3 over 312 rows on the final gate netlists | same |
-| No control output unknown after reset | none | none on RTL; none on the final gate netlists | own tests `reset_x_tb`, `run_gates.sh` (rederive) |
-| SLVT share | <= 35% of cells | lane 7.8%, merge 9.6%, top 8.0%, whole slice 8.2% with the lane counted four times | rederive |
-| Starting utilization | lane 54%, merge 52% | 54.0%, 52.0% at the floorplan; 59.9% and 56.5% final (sign-off) | rederive |
-| Static IR drop | 0.6% per partition, 2.4% slice | lane 0.51%, merge 0.34%, fed at the stack sites; slice 2.34% on `VDD` and 1.92% on `VSS` at the assumed bump map, by sign-off | rederive |
-| Mutants caught (all / control) | 85% / 70% | lane 100 / 100, merge 96.7 / 100 (one survivor, see Open), slice 100 / 100 | rederive |
-| Coverage of lines and branches | 90% | lane and merge 100% / 100%; slice 100% / 99.4% | rederive |
-| Scan shift through every chain | all chains | lane 5 and merge 6 alone, and at the slice all 29 chains from its ports, on the final databases | rederive |
-| Sign-off (`signoff run`) | SIGNOFF PASS at every level | **grd_lane, grd_merge and grd_slice SIGNOFF PASS** (28, 28 and 29 checks passed) | rederive |
+| Visibility port to `u_lane3` input register | <= 4 cycles | 3 on RTL; 3 on the final gate netlists | own tests (release-1.1) |
+| `u_lane0` flush output to merge input | <= 3 cycles | 3 on RTL; 3 over 312 rows on the final gate netlists | own tests (release-1.1) |
+| No control output unknown after reset | none | none on RTL; none on the final gate netlists | own tests (release-1.1) |
+| SLVT share | <= 35% of cells | lane 7.6%, merge 9.7%, top 8.0%, whole slice 8.1% with the lane counted four times | release-1.1 |
+| Starting utilization | lane 54%, merge 52% | 54.0%, 52.0% at the floorplan; 60.3% and 56.5% final (sign-off) | release-1.1 |
+| Static IR drop | 0.6% per partition, 2.4% slice | lane 0.51%, merge 0.32%, fed at the stack sites; slice: the whole sign-off run was still running at this commit | release-1.1 |
+| Mutants caught (all / control) | 85% / 70% | lane 100 / 100, merge 96.7 / 100 (one survivor, see Open), slice: still running | release-1.1 |
+| Coverage of lines and branches | 90% | lane and merge 100% / 100%; slice: still running | release-1.1 |
+| Scan shift through every chain | all chains | lane 5 and merge 6 alone; at the slice all 29 chains from its ports, on the final databases | release-1.1 |
+| Sign-off (`signoff run`) | SIGNOFF PASS at every level | grd_lane **SIGNOFF PASS** (28 passed); grd_merge **SIGNOFF FAIL** (27 passed, failed: slack); grd_slice: the whole run was still running at this commit (its electrical, slack and clocks checks passed on the second, identical build) | release-1.1 |
 
-Cells against the requirements' estimates, without fill and taps:
+Cells against the requirements' estimates, without fill and taps (final layouts of release 1.1):
 
 | Level | Estimate | Synthesis | Final layout |
 |---|---|---|---|
-| lane, each | 23,000 | 18,576 | 24,311 |
-| merge | 19,000 | 21,594 | 28,350 |
-| top's own | 11,000 | 7,866 | 15,472 |
-| slice | 122,000 | 103,764 | 141,066 |
+| lane, each | 23,000 | 18,576 | 24,869 |
+| merge | 19,000 | 21,594 | 28,389 |
+| top's own | 11,000 | 7,866 | 15,480 |
+| slice | 122,000 | 103,764 | 143,345 |
 
 The locked cell limits are twice these estimates on purpose, because synthesis settings alone move the count by
 half. `.ci/run` in a fresh clone of `328a367` with an empty `HOME` gave "ci: 12 passed, 0 failed" in 822 s at 4
@@ -68,31 +69,41 @@ threads, with the release-1.1 build running beside it, within the aim of 20 minu
 
 ## Status
 
-Figures are from commit `cf904c4`'s flow (rederive record) unless a line names another run; this README's commit
-adds only records, documents and the list of open items to it.
+Figures are from the release-1.1 build of `328a367` unless a line names another run. This README's commit adds to
+`328a367` the fixes for release 1.1's misses (`02608fb`, `154673e`), which no clean build has yet been through,
+and records and documents.
 
-Closed since release 1.0:
+Closed in this work:
 
-- Slice sign-off: the slice gives SIGNOFF PASS by a whole run on a layout built by `make` (rederive record). IR
-  drop is 2.34% on `VDD` against 2.4% with main's three-cut stacks (release: 2.57%), DRC passes on the check's
-  sampled windows, and LVS traces the GDS to the cells' pins (the kit has no LVS deck).
-- Port budgets (rederive build): each partition port budget was the worst figure of its port group in flat timing of built layouts,
-  with about 30 ps of setup and 10 ps of hold margin; main now sets them by the segment-sharing rule (Tislit-GRD
-  plan, Port budgets). Five were derived again from the finished pin-bands layouts,
-  where three lines missed (the lane's grant at `u_lane0` by 48 ps, 110 ps of whose outside delay was clock skew;
-  its credit's hold by 8 ps; the merge's scan inputs' hold by 7 ps) and two had no margin left. Both partitions were
-  rebuilt and signed off against them, and flat timing of the rebuilt layouts passes every segment and every budget
-  line in all four lane placements (integration notes, Partition port budgets).
-- Slice slew: the two pins over 320 ps (342.0 and 321.0 ps) had read 301 and 295 ps on the routed wires and went
-  over when the ECO's detailed route routed them again. The slice's ECO repair now keeps the lane's 10% slew margin;
-  its repair added 32 cells, and the finished layout has no pin over the limit by sign-off.
-- Routing markers at the merge's west side: each flush port keeps one band of the merge's west edge, and the slice's
-  route and ECO stages end with 0 violations (pin-bands record).
-- Latency and four-state reset on the final gate netlists: both bounds met (3 and 3 cycles) and no control output
-  unknown after reset; the latency run took 1,262 s against its 1,800 s limit.
+- Release run: `make signoff` makes every step even after one fails, keeps `build/signoff.log` and ends with each
+  step's verdict; since `154673e` a failed partition sign-off no longer skips the slice's (in release 1.1 it did,
+  and the slice's sign-off was run by hand with the same command in the same build, see the record).
+- Repeatability: the slice's route stage repeats exactly at 8 threads from the same clock-tree database (three
+  runs). The slice's floorplan and clock tree now repeat too: station groups in name order, and no mirroring after
+  the clock tree, which had flipped some clock delay buffers differently from run to run. In release 1.1 a second
+  build of the slice's route, ECO and finish from the release's clock tree gave an identical layout, and
+  `signoff run --only electrical,slack,clocks` on it passed all three (SIGNOFF PARTIAL, 3 passed).
+- Port budgets by the segment-sharing rule (Tislit-GRD plan, Port budgets; `scripts/budget_rule.py`), from flat
+  timing's worst outside delay and the limit that the partition's own path accepts; the tables are generated from
+  release 1.1's flat timing (`make bus-tables`).
+- ECO judged on its own extraction: slew at SS, setup at SS and hold at FF (`flow/eco_judge.tcl`); a failing
+  round gets a second round, then the stage fails. It catches release 1.1's merge (setup -0.8, hold -4.6 ps).
+- CI: "ci: 12 passed, 0 failed" in 822 s, in a fresh clone of `328a367` with an empty `HOME`.
 
 Open:
 
+- Release 1.1 is not signed off. `grd_merge` gave SIGNOFF FAIL on slack (setup -0.8 ps at SS on one internal path
+  after the ECO's route, which the ECO's judge did not yet read; shift-mode hold -9.3 ps at FF on `tile_close_count`,
+  whose functional hold budget the rule had made more lenient than the shift mode's), and its placement timing
+  (-53.2 ps) misses the 5% target. The merge alone, built at `02608fb` from an empty build folder, gave SIGNOFF PASS (29 passed; setup +4.3 ps, hold +8.3 ps); no slice has been built on it, and `154673e` changes it again. The slice's whole sign-off was still running at this commit.
+- Flat timing of release 1.1 fails one budget line (the merge's far `flush2_` bits, shift mode at FF, 79 ps outside
+  against 80; fixed in `154673e`, not yet built), and several lines keep less than the 30 ps of setup and 8 ps of
+  hold margin asked for: the lane's `scan_in` in the shift mode (18 ps setup), `vin_release` at `u_lane0` (1 ps of
+  hold in the shift mode, 6 ps in the functional), the merge's catch-all inputs in the shift mode (2 ps), and the
+  release segment of `u_lane0` (+6.4 ps of hold). The shift mode's budgets are not yet set by the rule, and the
+  rule's hold share (12 ps) did not cover the change at `vin_release` between the rederive and release layouts
+  (8 ps). A second slice layout from other inputs has not been timed flat; the second build from the same inputs
+  is identical and gives the same figures.
 - A surviving mutant of the merge (29 of 30 caught, above the 85% limit, in every recorded run): the reset taken
   off the merge's `arriving` flag (a read issued in the last cycle). Read from the RTL, not proven: the first reset
   cycle clears the buffers' `complete` flags, so no read issues after it and `arriving` is 0 from the second reset
@@ -152,6 +163,6 @@ the project needs and does not contain: only its SIGNOFF PASS counts as signed o
 | `make own-tests-gates` | the latency and four-state reset simulations on the final gate netlists |
 | `make own-checks` | scan shift, SLVT share and flat timing |
 | `make handoff` | GDS, netlist, SPEF, DEF and SDC of every level, with LEF and Liberty of the partitions, in `build/handoff/` |
-| `make signoff` | every level from a clean checkout to GDS, then the sign-off command and the own checks |
+| `make signoff` | every level from a clean checkout to GDS, then the sign-off command and the own checks; every step runs even after one fails, and the run ends with each step's verdict (`build/signoff.log`) |
 
 Build results go to `build/`, which is not committed.
