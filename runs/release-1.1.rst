@@ -29,7 +29,11 @@ grd_merge                  **SIGNOFF FAIL** (27 passed; failed: slack): setup -0
                            (``row_line[2]`` to ``u_cleared.read_cleared[4]``, 1 of 11,135 endpoints); hold -9.3 ps at
                            shift FF and -4.9 ps at shift TT (``tile_close_count[5]`` to ``close_count[5]``, 24 and 17
                            endpoints); every other check passed (IR 0.32%, clock-pin slew 35.0 ps, mutants 96.7 / 100)
-grd_slice                  the whole run was still running when this record was committed
+grd_slice                  **SIGNOFF FAIL** (28 passed; failed: levels): ``levels`` reads the partitions' whole runs and
+                           finds the merge's FAIL; every other check passed: setup +46.9 ps, hold +9.9 ps, IR 2.34% on
+                           the assumed bump map, clock-pin slew 43.3 ps, port skew 16.9 ps, no pin over 320 ps (worst
+                           ``wire3674/A`` 300.4 ps), DRC on the check's sampled windows (2,094 s), LVS traced to the
+                           cells' pins, mutants 100 / 100, coverage 100% / 99.4%; run by hand, see below
 own checks                 own tests on RTL pass (``run_own: PASS``); on the final gate netlists pass (latency 3 of 4 and 3
                            of 3 cycles, no control output unknown after reset, latency run 630 s); scan shift passes
                            through 5, 6 and 29 chains; SLVT share passes (lane 7.6%, merge 9.7%, top 8.0%, slice
@@ -40,6 +44,7 @@ The tool's lines::
 
     SIGNOFF PASS grd_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
     SIGNOFF FAIL grd_merge (not signed off): 27 passed; failed: slack; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF FAIL grd_slice (not signed off): 28 passed; failed: levels; not applicable: frozen, antenna, rebuilt, faults, record
 
 The run ended after 7,551 s (2 h 6 min) with make's exit status 2 and its summary::
 

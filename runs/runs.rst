@@ -114,6 +114,7 @@ release-1.1         328a367     grd_slice    placement     +49.9      0         
 release-1.1         328a367     grd_slice    clock tree    +34.7      0           +2.4       n/a       n/a    75,715
 release-1.1         328a367     grd_slice    global route  +15.6      0           +10.7      0         0      75,723
 release-1.1         328a367     grd_slice    ECO, final    +46.9      0           +9.9       0         0      75,730
+release-1.1         328a367     grd_slice    sign-off      +46.9      0           +9.9       n/a       0      75,730
 ==================  ==========  ===========  ============  =========  ==========  =========  ========  =====  ==========
 
 The slice's figures of the placement run are not meaningful: its partitions were timed from views written before their

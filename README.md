@@ -37,8 +37,8 @@ rest on the SRAMs' typical-only Liberty and are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS, 0.909 ns, 27 ps uncertainty, 5% OCV | slack >= 0 | lane +14.1 ps; **merge -0.8 ps** (one internal path; rederive +8.5); slice +46.9 ps (sign-off's slack check of the second, identical build) | release-1.1 |
-| Hold at FF, 8 ps uncertainty | slack >= 0 | lane +3.6 ps (shift FF); **merge -9.3 ps** (shift FF, `tile_close_count`; rederive +8.2); slice +9.9 ps (same) | release-1.1 |
+| Setup at SS, 0.909 ns, 27 ps uncertainty, 5% OCV | slack >= 0 | lane +14.1 ps; **merge -0.8 ps** (one internal path; rederive +8.5); slice +46.9 ps | release-1.1 |
+| Hold at FF, 8 ps uncertainty | slack >= 0 | lane +3.6 ps (shift FF); **merge -9.3 ps** (shift FF, `tile_close_count`; rederive +8.2); slice +9.9 ps | release-1.1 |
 | Placement timing within 5% of the period | WNS >= -45 ps | lane +18.0 ps, **merge -53.2 ps** (rederive -38.2); slice +49.9 ps | release-1.1 |
 | Slice global route without overflow | 0 at the flow's adjustment | 0 at no further adjustment; route and ECO stages ended with 0 violations | release-1.1 |
 | Bus segments and port budgets (flat timing, four placements) | every segment meets, every budget holds | every segment meets (setup worst +178.8 ps, `tile_free`; hold worst +6.4 ps, release of `u_lane0`); **one budget line fails**: the merge's far `flush2_` bits in the shift mode at FF, 79 ps outside against 80 | release-1.1 |
@@ -48,11 +48,11 @@ rest on the SRAMs' typical-only Liberty and are estimates.
 | No control output unknown after reset | none | none on RTL; none on the final gate netlists | own tests (release-1.1) |
 | SLVT share | <= 35% of cells | lane 7.6%, merge 9.7%, top 8.0%, whole slice 8.1% with the lane counted four times | release-1.1 |
 | Starting utilization | lane 54%, merge 52% | 54.0%, 52.0% at the floorplan; 60.3% and 56.5% final (sign-off) | release-1.1 |
-| Static IR drop | 0.6% per partition, 2.4% slice | lane 0.51%, merge 0.32%, fed at the stack sites; slice: the whole sign-off run was still running at this commit | release-1.1 |
-| Mutants caught (all / control) | 85% / 70% | lane 100 / 100, merge 96.7 / 100 (one survivor, see Open), slice: still running | release-1.1 |
-| Coverage of lines and branches | 90% | lane and merge 100% / 100%; slice: still running | release-1.1 |
+| Static IR drop | 0.6% per partition, 2.4% slice | lane 0.51%, merge 0.32%, fed at the stack sites; slice 2.34% at the assumed bump map, by sign-off | release-1.1 |
+| Mutants caught (all / control) | 85% / 70% | lane 100 / 100, merge 96.7 / 100 (one survivor, see Open), slice 100 / 100 | release-1.1 |
+| Coverage of lines and branches | 90% | lane and merge 100% / 100%; slice 100% / 99.4% | release-1.1 |
 | Scan shift through every chain | all chains | lane 5 and merge 6 alone; at the slice all 29 chains from its ports, on the final databases | release-1.1 |
-| Sign-off (`signoff run`) | SIGNOFF PASS at every level | grd_lane **SIGNOFF PASS** (28 passed); grd_merge **SIGNOFF FAIL** (27 passed, failed: slack); grd_slice: the whole run was still running at this commit (its electrical, slack and clocks checks passed on the second, identical build) | release-1.1 |
+| Sign-off (`signoff run`) | SIGNOFF PASS at every level | grd_lane **SIGNOFF PASS** (28 passed); grd_merge **SIGNOFF FAIL** (27 passed, failed: slack); grd_slice **SIGNOFF FAIL** (28 passed, failed: levels, which reads the merge's failed run; every check of its own passed) | release-1.1 |
 
 Cells against the requirements' estimates, without fill and taps (final layouts of release 1.1):
 
@@ -95,7 +95,7 @@ Open:
 - Release 1.1 is not signed off. `grd_merge` gave SIGNOFF FAIL on slack (setup -0.8 ps at SS on one internal path
   after the ECO's route, which the ECO's judge did not yet read; shift-mode hold -9.3 ps at FF on `tile_close_count`,
   whose functional hold budget the rule had made more lenient than the shift mode's), and its placement timing
-  (-53.2 ps) misses the 5% target. The merge alone, built at `02608fb` from an empty build folder, gave SIGNOFF PASS (29 passed; setup +4.3 ps, hold +8.3 ps); no slice has been built on it, and `154673e` changes it again. The slice's whole sign-off was still running at this commit.
+  (-53.2 ps) misses the 5% target. The merge alone, built at `02608fb` from an empty build folder, gave SIGNOFF PASS (29 passed; setup +4.3 ps, hold +8.3 ps); no slice has been built on it, and `154673e` changes it again. The slice's whole sign-off gave SIGNOFF FAIL on `levels` alone, which reads the merge's failed run: its own 28 checks passed (setup +46.9 ps, hold +9.9 ps, IR 2.34%, clock-pin slew 43.3 ps, worst slew 300.4 ps, DRC on the check's sampled windows, LVS traced to the cells' pins).
 - Flat timing of release 1.1 fails one budget line (the merge's far `flush2_` bits, shift mode at FF, 79 ps outside
   against 80; fixed in `154673e`, not yet built), and several lines keep less than the 30 ps of setup and 8 ps of
   hold margin asked for: the lane's `scan_in` in the shift mode (18 ps setup), `vin_release` at `u_lane0` (1 ps of
