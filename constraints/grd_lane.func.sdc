@@ -28,12 +28,13 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # Port budgets by the segment-sharing rule (Tislit-GRD plan, Port budgets). Flat timing of the slice gives, for
-# each port group over the four placements, the worst delay outside the lane and the budget at which the lane's
-# own path would have no slack left. The setup budget sits halfway between the two, to the nearest 5 ps, so that
-# the slice and the lane each keep half of the tightest path's slack. The hold budget sits halfway too, rounded
-# down to 5 ps, but at least 12 ps below the earliest outside delay: the lane's hold repair adds what that takes
-# from it. No hold budget is more lenient than the one that the same ports keep in the shift mode (marked *), since
-# the flow repairs hold against these constraints only. Figures from flat timing of the rederive layouts (scripts/budget_rule.py), in ps:
+# each port group over the four placements, the worst delay outside the lane and the budget at which the lane's own
+# path would have no slack left. The setup budget sits halfway between the two, to the nearest 5 ps, so that the
+# slice and the lane each keep half of the tightest path's slack. The hold budget sits halfway too, rounded down to
+# 5 ps, but at least 12 ps below the earliest outside delay: the lane's hold repair adds what that takes from it.
+# The budgets marked * were lowered to the shift mode's former catch-all hold budget when they were set, and keep
+# that figure. The shift mode now keeps each group's hold budget from this file. Figures from flat timing of the
+# rederive layouts (scripts/budget_rule.py), in ps:
 #
 #   Ports            Setup: outside   limit   budget   each keeps    Hold: outside   limit   budget
 #   fill_            538              729     635       96            55              8       25 *

@@ -31,10 +31,10 @@ set outside [at_mean_arrival clk]
 # each port group, the worst delay outside the merge and the budget at which the merge's own path would have no
 # slack left. The setup budget sits halfway between the two, to the nearest 5 ps, so that the slice and the merge
 # each keep half of the tightest path's slack. The hold budget sits halfway too, rounded down to 5 ps, but at least
-# 12 ps below the earliest outside delay: the merge's hold repair adds what that takes from it. No hold budget is
-# more lenient than the one that the same ports keep in the shift mode (marked *), since the flow repairs hold
-# against these constraints only. Figures from flat
-# timing of the rederive layouts (scripts/budget_rule.py), in ps:
+# 12 ps below the earliest outside delay: the merge's hold repair adds what that takes from it. The budgets marked
+# * were lowered to the shift mode's former catch-all hold budget when they were set, and keep that figure. The
+# shift mode now keeps each group's hold budget from this file. Figures from flat timing of the rederive layouts
+# (scripts/budget_rule.py), in ps:
 #
 #   Ports                      Setup: outside   limit   budget   each keeps    Hold: outside   limit   budget
 #   flush0_ cells 4 to 7       646              749     700       52           164              28      55 (1)

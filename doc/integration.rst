@@ -74,9 +74,9 @@ the slice no more than its margin on every segment, however much slack the segme
 segment-sharing rule (Tislit-GRD plan, Port budgets): flat timing gives, for each port group over every placement,
 the worst delay outside the partition and the limit at which the partition's own tightest path has no slack left;
 the setup budget sits halfway between them, to the nearest 5 ps, and the hold budget halfway too, rounded down to
-5 ps but at least 12 ps below the earliest outside delay, and never more lenient than the hold budget that
-the same ports keep in the shift mode, since the flow repairs hold against the functional constraints only. ``scripts/budget_rule.py`` computes them from the flat
-timing tables; the present ones come from the rederive layouts, and the constraints files carry the table next to
+5 ps but at least 12 ps below the earliest outside delay. In the shift mode each port group keeps its functional
+hold budget and takes a setup budget by the same rule from the shift mode's figures, and the scan ports take both
+from the rule. ``scripts/budget_rule.py`` computes them from the flat timing tables; the present ones come from the rederive layouts, and the constraints files carry the table next to
 the budgets. The sign-off configuration of each partition holds its SDC to them, and both partitions are rebuilt
 and signed off against them in the release-1.1 run.
 
@@ -124,9 +124,11 @@ merge ``scan_out*`` (functional mode)       out   410 ps        339 ps          
 
 The worst built figures are those of the final layouts built at ``cf904c4`` (partitions and slice on the previous
 budgets; flat timing in all four sessions, final netlists with extracted parasitics, run "rederive"), setup at SS and
-hold the earliest at SS or FF over every placement, from which the budgets were set. In the shift mode every partition port has 3,000 ps for setup, the scan
-ports 3,150 ps (the slice's own 3,000 ps at its scan ports and up to 112 ps of wire), the merge's drain pins
-3,150 ps, and each port keeps its functional hold budget.
+hold the earliest at SS or FF over every placement, from which the budgets were set. In the shift mode the
+partitions' ports have about 5 ns for setup and their scan and drain ports about 6.4 ns (halfway between the
+slice's 3,000 ps at its own ports plus the wire, and the partition's limit within the 10 ns period), by the rule on
+the shift mode's flat timing of the release-1.1 layouts. Each functional port group keeps its functional hold
+budget there, and the scan ports have -15 ps (lane, and merge inputs) and -30 ps (merge outputs).
 
 For an output the hold budget is the least delay that the wire outside adds before the capturing register, so a
 more negative figure asks the partition to hold its output longer after the clock. For an input it is the earliest

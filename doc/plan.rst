@@ -547,9 +547,14 @@ minus it for hold). The window between them is the slack of the tightest path th
 * Hold: the budget sits halfway too, rounded down to 5 ps, but at least 12 ps below the earliest outside delay.
   Where the window is narrower than 24 ps the partition's hold repair adds the rest inside, which costs a few hold
   buffers, while a slice route can take that much from the outside.
-  No hold budget is more lenient than the one that the same ports keep in the shift mode: the flow repairs hold
-  against the functional constraints only, and release 1.1's merge, whose ``tile_close_`` inputs had 85 ps in the
-  functional mode and 25 ps in the shift mode, missed shift-mode hold by 9.3 ps at FF on them.
+* Shift mode: each functional port group keeps its functional hold budget, since the wires and registers at the
+  partition's edge are the same in both modes and the flow repairs hold against the functional constraints only.
+  Its setup budget follows the same halfway rule on the shift mode's own figures (10 ns of period, so about 5 ns).
+  The scan ports, whose paths only shift in this mode, take both budgets from the rule on the shift mode's figures.
+  Release 1.1 still had one catch-all shift budget for most ports, and the merge, whose ``tile_close_`` inputs had
+  85 ps in the functional mode and 25 ps in the shift mode, missed shift-mode hold by 9.3 ps at FF on them. The
+  functional hold budgets that were lowered to that catch-all then (marked in the constraints) keep their lower
+  figure.
 
 ``scripts/budget_rule.py`` applies the rule to the budget tables of one or more flat-timing runs (``make
 flat-timing`` writes both figures into ``budgets.csv``), and the partitions' constraints quote its output. The

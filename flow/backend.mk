@@ -50,7 +50,10 @@ build/%/cts.odb: build/%/cts.hash build/%/place.odb
 # obstruction to leave room for vias that no wire over a lane needs, so the slice takes no further adjustment.
 # At 0.1 each gcell over a lane offered 3 of its 9 M6 tracks, and one layout with the stations in their pin
 # band ended with 1,393 overflows (482 on M6, 478 on M4 in the strip beside it) after 50 congestion iterations.
-ROUTE_ENV_grd_slice := ROUTE_ADJUSTMENTS=0.0 ROUTE_PASSES=20 ROUTE_CONTINUE=1
+# Its hold repair after the route and in the ECO keeps 20 ps, since flat timing reads the partitions' edge paths
+# some picoseconds worse than the slice does through their views: in release 1.1 the slice's own timing met hold
+# by 10 ps and flat timing found the release segment of u_lane0 at +6.4 ps.
+ROUTE_ENV_grd_slice := ROUTE_ADJUSTMENTS=0.0 ROUTE_PASSES=20 ROUTE_CONTINUE=1 HOLD_MARGIN=20
 # The lane's route stage passes its last violations to the ECO stage, which routes every signal net again and
 # must end clean. It once ended with one short at an SRAM pin after 30 passes.
 ROUTE_ENV_grd_lane := ROUTE_CONTINUE=1
@@ -60,7 +63,7 @@ ECO_ENV_grd_lane := ECO_SLEW_MARGIN=10
 # The slice's too. Without it, two repeater inputs read 301 and 295 ps on the routed wires and 342 and 321 ps
 # once the ECO's detailed route had routed them again (about the same capacitance, more resistance). With 10% its repair
 # buffers 25 nets and every new cell finds a site; with 20% one of 141 did not (DPL-0036).
-ECO_ENV_grd_slice := ECO_CONTINUE=1 ECO_SLEW_MARGIN=10
+ECO_ENV_grd_slice := ECO_CONTINUE=1 ECO_SLEW_MARGIN=10 HOLD_MARGIN=20
 
 build/%/route.hash: FORCE | build/%/cts.odb
 	@scripts/stamp.sh $@ "$(subst ",,$(call backend_env,$*)) $(ROUTE_ENV_$*)" build/$*/cts.hash flow/route.tcl

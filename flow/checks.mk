@@ -3,12 +3,13 @@
 # Each check depends on what it reads, so that make builds it first from a clean checkout.
 
 .PHONY: own-checks scan-shift scan-shift-lane scan-shift-merge scan-shift-slice slvt-share flat-timing \
-  scan-shift-bad slvt-share-bad flat-timing-bad bus-tables far-port-entries far-port-entries-bad
+  scan-shift-bad slvt-share-bad flat-timing-bad flat-margins flat-margins-bad bus-tables far-port-entries \
+  far-port-entries-bad
 
 CHECKS_DIR := build/checks
 STA := sta -no_init -no_splash -exit -threads $(THREADS)
 
-own-checks: scan-shift slvt-share flat-timing
+own-checks: scan-shift slvt-share flat-timing flat-margins
 
 # Scan shift through every chain
 SCAN_STAGE ?= final
@@ -95,6 +96,19 @@ flat-timing-bad:
 	grep -E '^(enable|fill) |^flat_timing: (no timed path|fill_address)|^FLAT_TIMING' $(FLAT_BAD_DIR)/segments.log
 	grep -q '^flat_timing: fill_address\* matches no pin of u_lane0' $(FLAT_BAD_DIR)/segments.log
 	grep -q '^flat_timing: no timed path through enable at u_lane0 for setup' $(FLAT_BAD_DIR)/segments.log
+
+# Margins of flat timing: 30 ps of setup and 8 ps of hold on every segment and budget line
+flat-margins: flat-timing
+	python3 scripts/flat_margins.py $(FLAT_DIR)
+
+# A table with a line under the margin, one with a slack that is not a number, and a folder without tables must
+# fail, and a table that keeps the margins must pass.
+flat-margins-bad:
+	python3 scripts/flat_margins.py tests/cases/flat_margins_good
+	! python3 scripts/flat_margins.py tests/cases/flat_margins_short
+	! python3 scripts/flat_margins.py tests/cases/flat_margins_unparsed
+	! python3 scripts/flat_margins.py tests/cases
+	@echo "flat-margins-bad: the three bad inputs were caught"
 
 # Segment and port budget tables for the plan and the integration notes, from a flat-timing folder
 BUS_TABLES_RUN ?=

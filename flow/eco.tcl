@@ -86,7 +86,7 @@ if {[info exists ::env(ECO_SLEW_MARGIN)]} {
 # The setup margin covers the difference between the estimate on changed nets and their routed wires, which
 # left the lane 4.1 ps short with a margin of 10.
 repair_timing -setup -repair_tns 100 -setup_margin 25
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin [expr {[info exists ::env(HOLD_MARGIN)] ? $::env(HOLD_MARGIN) : 10}]
 
 report_checks -path_delay max -scenes slow -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} \
   -digits 1 > $reports/${to}_setup.rpt

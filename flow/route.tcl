@@ -28,6 +28,31 @@ set_dont_use $::env(DONT_USE_CELLS)
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 pin_access
 
+# Climbs in the channels
+# A crossing's repeaters stand in the channels at the height of the lanes' west pins, and the global router
+# finds free M6 over a lane up to 70 um away from them. With the stock layer choice the climbs took M3
+# (36 ohm/um), and in release 1.1 those segments ended with up to 449 ps of slew at the next repeater. Less M3 in
+# the channels between the partitions moves the climbs to M5 and M7.
+if {[info exists ::env(CHANNEL_M3_ADJUSTMENT)]} {
+  set edges {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend edges [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
+    }
+  }
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set edges [lsort -integer -index 0 $edges]
+  foreach west [lrange $edges 0 end-1] east [lrange $edges 1 end] {
+    set x1 [expr {double([lindex $west 1]) / $dbu}]
+    set x2 [expr {double([lindex $east 0]) / $dbu}]
+    set y1 [expr {double(min([lindex $west 2], [lindex $east 2])) / $dbu}]
+    set y2 [expr {double(max([lindex $west 3], [lindex $east 3])) / $dbu}]
+    set_global_routing_region_adjustment [list $x1 $y1 $x2 $y2] -layer M3 -adjustment $::env(CHANNEL_M3_ADJUSTMENT)
+    puts "route: M3 adjustment $::env(CHANNEL_M3_ADJUSTMENT) in the channel from $x1 to $x2 um"
+  }
+}
+
 # Overflow stops the run here, before any detailed routing. The capacity set aside for the detailed router
 # is lowered in steps first, since the lane once ended with 66 overflows in three gcells beside an SRAM at
 # 25% and the router itself proposed 18%. A level routed with ROUTE_CONTINUE = 1 goes on past overflow and
@@ -66,14 +91,19 @@ report_worst_slack -min -digits 1
 set before [utl::redirectStringEnd]
 
 # Repair on global-route parasitics
-repair_design
+# A level may keep a slew and capacitance margin here, so that its routed wires leave room under the limit.
+if {[info exists ::env(ROUTE_SLEW_MARGIN)]} {
+  repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN) -cap_margin $::env(ROUTE_SLEW_MARGIN)
+} else {
+  repair_design
+}
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair_design.rpt {*}$allow
 
 estimate_parasitics -global_routing
 repair_timing -setup -repair_tns 100 -setup_margin 15
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin [expr {[info exists ::env(HOLD_MARGIN)] ? $::env(HOLD_MARGIN) : 10}]
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair_timing.rpt {*}$allow

@@ -52,6 +52,9 @@ step "floorplan check grd_lane" make ci-floorplan-check
 # The merge's entries a bit for the far flush bits agree with its SDC, and the check catches a bad copy.
 step "merge far-bit budgets" make far-port-entries far-port-entries-bad
 
+# The flat-timing margin check fails on tables under the margins or unreadable.
+step "flat margins on bad tables" make flat-margins-bad
+
 # The release run's summary fails on a log without a level's verdict and on a failed make.
 step "release summary on bad logs" make signoff-summary-bad
 

@@ -25,28 +25,19 @@ def fail(message):
     sys.exit(1)
 
 
-def budgets():
-    text = SDC.read_text()
+def budgets(sdc):
+    text = sdc.read_text()
     loop = re.search(r"foreach \{port budget\} \{([\d ]+)\} \{\n(.*?)\n\}", text, re.S)
     if not loop:
-        fail(f"{SDC} has no loop over the far flush bits")
+        fail(f"{sdc} has no loop over the far flush bits")
     values = loop.group(1).split()
     body = loop.group(2)
     bits = re.search(r"for \{set bit (\d+)\} \{\$bit < (\d+)\}", body)
     hold = re.search(r"-min (\d+) \[get_ports \$far\]", body)
     if not bits or not hold or "-max $budget [get_ports $far]" not in body or len(values) % 2:
-        fail(f"{SDC}: the loop over the far flush bits is not in the form this script reads")
+        fail(f"{sdc}: the loop over the far flush bits is not in the form this script reads")
     pairs = [(int(values[i]), int(values[i + 1])) for i in range(0, len(values), 2)]
     return pairs, range(int(bits.group(1)), int(bits.group(2))), int(hold.group(1))
-
-
-def shift_budgets():
-    text = SHIFT_SDC.read_text()
-    setup = re.search(r"set_input_delay \{\*\}\$outside -max (\d+) \$from_neighbours", text)
-    hold = re.search(r"foreach port \{0 1 2\} \{\n.*?-min (\d+) \[get_ports \$far\]\n\}", text, re.S)
-    if not setup or not hold:
-        fail(f"{SHIFT_SDC}: no setup budget of the flush inputs or no loop over the far flush bits")
-    return int(setup.group(1)), int(hold.group(1))
 
 
 def main():
@@ -56,17 +47,19 @@ def main():
     lines = config.read_text().split("\n")
     if lines.count(BEGIN) != 1 or lines.count(END) != 1 or lines.index(BEGIN) > lines.index(END):
         fail(f"{config} needs one '{BEGIN}' line and one '{END}' line after it")
-    pairs, bits, hold = budgets()
-    shift_budget, shift_hold = shift_budgets()
+    pairs, bits, hold = budgets(SDC)
+    shift_pairs, shift_bits, shift_hold = budgets(SHIFT_SDC)
+    if [port for port, _ in shift_pairs] != [port for port, _ in pairs] or shift_bits != bits:
+        fail(f"{SHIFT_SDC} and {SDC} name different far flush bits")
     entries = []
     for port, budget in pairs:
         for bit in bits:
             entries += ["[[timing.port]]", f'name = "flush{port}_data[{bit}]"', 'modes = ["func"]',
                         f"input_ns = [{hold / 1000:g}, {budget / 1000:g}]", ""]
-    for port, _ in pairs:
+    for port, budget in shift_pairs:
         for bit in bits:
             entries += ["[[timing.port]]", f'name = "flush{port}_data[{bit}]"', 'modes = ["shift"]',
-                        f"input_ns = [{shift_hold / 1000:g}, {shift_budget / 1000:g}]", ""]
+                        f"input_ns = [{shift_hold / 1000:g}, {budget / 1000:g}]", ""]
     start, end = lines.index(BEGIN), lines.index(END)
     lines[start + 1:end] = entries
     config.write_text("\n".join(lines))

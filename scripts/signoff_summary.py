@@ -17,6 +17,7 @@ STEPS = [
     ("scan shift (lane, merge, slice)", r"^SCAN_SHIFT (\w+)", 3),
     ("SLVT share", r"^SLVT_SHARE (\w+)", 1),
     ("flat timing", r"^FLAT_TIMING (\w+): final", 1),
+    ("flat timing margins (30 ps setup, 8 ps hold)", r"^FLAT_MARGINS (\w+):", 1),
 ]
 
 

@@ -70,23 +70,42 @@ input_ns = [-0.01, 0.62]
 output_ns = [-0.005, 0.48]
 
 [[timing.port]]
-name = "scan_*"
-modes = ["shift"]
-input_ns = [0.0, 3.15]
-output_ns = [0.0, 3.15]
-
-[[timing.port]]
 name = "vin_credit"
 modes = ["shift"]
-output_ns = [-0.05, 3.0]
+output_ns = [-0.05, 5.1]
 
 [[timing.port]]
 name = "vin_release*"
 modes = ["shift"]
-output_ns = [-0.03, 3.0]
+output_ns = [-0.035, 5.105]
 
 [[timing.port]]
-name = "*"
+name = "vin_*"
 modes = ["shift"]
-input_ns = [0.025, 3.0]
-output_ns = [-0.08, 3.0]
+input_ns = [0.025, 5.195]
+
+[[timing.port]]
+name = "fill_*"
+modes = ["shift"]
+input_ns = [0.025, 5.195]
+
+[[timing.port]]
+name = "rst_n"
+modes = ["shift"]
+input_ns = [0.025, 5.195]
+
+[[timing.port]]
+name = "flush_grant"
+modes = ["shift"]
+input_ns = [0.02, 5.195]
+
+[[timing.port]]
+name = "flush_*"
+modes = ["shift"]
+output_ns = [-0.08, 4.95]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [-0.015, 6.44]
+output_ns = [-0.015, 6.37]
