@@ -52,8 +52,14 @@ build/%/cts.odb: build/%/cts.hash build/%/place.odb
 # band ended with 1,393 overflows (482 on M6, 478 on M4 in the strip beside it) after 50 congestion iterations.
 # Its hold repair after the route and in the ECO keeps 20 ps, since flat timing reads the partitions' edge paths
 # some picoseconds worse than the slice does through their views: in release 1.1 the slice's own timing met hold
-# by 10 ps and flat timing found the release segment of u_lane0 at +6.4 ps.
-ROUTE_ENV_grd_slice := ROUTE_ADJUSTMENTS=0.0 ROUTE_PASSES=20 ROUTE_CONTINUE=1 HOLD_MARGIN=20
+# by 10 ps and flat timing found the release segment of u_lane0 at +6.4 ps. The channels between the partitions
+# keep little M3 (flow/channel_layers.tcl), and the repair after the global route keeps 10% of slew and
+# capacitance in hand: from release 1.1's clock tree, that took the route stage's extracted crossings from 30 pins
+# over 288 ps (worst 450 ps) to 17 (worst 328 ps, on buffers that the clock-tree stage had left small), and
+# with that stage's sizing rule applied after legalization, to 11, none of them a crossing repeater.
+CHANNEL_M3_ADJUSTMENT := 0.9
+ROUTE_ENV_grd_slice := ROUTE_ADJUSTMENTS=0.0 ROUTE_PASSES=20 ROUTE_CONTINUE=1 HOLD_MARGIN=20 \
+  CHANNEL_M3_ADJUSTMENT=$(CHANNEL_M3_ADJUSTMENT) ROUTE_SLEW_MARGIN=10
 # The lane's route stage passes its last violations to the ECO stage, which routes every signal net again and
 # must end clean. It once ended with one short at an SRAM pin after 30 passes.
 ROUTE_ENV_grd_lane := ROUTE_CONTINUE=1
@@ -63,10 +69,11 @@ ECO_ENV_grd_lane := ECO_SLEW_MARGIN=10
 # The slice's too. Without it, two repeater inputs read 301 and 295 ps on the routed wires and 342 and 321 ps
 # once the ECO's detailed route had routed them again (about the same capacitance, more resistance). With 10% its repair
 # buffers 25 nets and every new cell finds a site; with 20% one of 141 did not (DPL-0036).
-ECO_ENV_grd_slice := ECO_CONTINUE=1 ECO_SLEW_MARGIN=10 HOLD_MARGIN=20
+ECO_ENV_grd_slice := ECO_CONTINUE=1 ECO_SLEW_MARGIN=10 HOLD_MARGIN=20 CHANNEL_M3_ADJUSTMENT=$(CHANNEL_M3_ADJUSTMENT)
 
 build/%/route.hash: FORCE | build/%/cts.odb
-	@scripts/stamp.sh $@ "$(subst ",,$(call backend_env,$*)) $(ROUTE_ENV_$*)" build/$*/cts.hash flow/route.tcl
+	@scripts/stamp.sh $@ "$(subst ",,$(call backend_env,$*)) $(ROUTE_ENV_$*)" build/$*/cts.hash flow/route.tcl \
+	  flow/channel_layers.tcl
 
 build/%/route.odb: build/%/route.hash build/%/cts.odb
 	$(call backend_env,$*) $(ROUTE_ENV_$*) $(TIMED) build/$*/reports/route.time $(OPENROAD) -log build/$*/route.log \
@@ -78,7 +85,7 @@ build/%/route.odb: build/%/route.hash build/%/cts.odb
 # the stage fails after that.
 build/%/eco.hash: FORCE | build/%/route.odb
 	@scripts/stamp.sh $@ "$(subst ",,$(call backend_env,$*)) $(ECO_SKIP_$*) $(ECO_ENV_$*)" build/$*/route.hash \
-	  flow/extract.tcl flow/eco.tcl flow/eco.sh flow/eco_judge.tcl
+	  flow/extract.tcl flow/eco.tcl flow/eco.sh flow/eco_judge.tcl flow/channel_layers.tcl
 
 build/%/eco.odb: build/%/eco.hash build/%/route.odb
 	$(if $(ECO_SKIP_$*),cp build/$*/route.odb $@,$(call backend_env,$*) $(ECO_ENV_$*) OPENROAD="$(OPENROAD)" \

@@ -520,7 +520,10 @@ repair_design -max_wire_length 90 -slew_margin 30 -cap_margin 20
 # over the lane is full in their row. One such segment measured 4.7 kOhm and 41.5 fF extracted in the
 # strip-rebuild layout, where the placement estimate saw 90 um of straight wire and 82 ps, and its BUFx6f gave
 # 345 ps at the next repeater. A BUFx12f halves the driver's share, so every buffer that drives a net spanning
-# more than 60 um is one.
+# more than 60 um is one. The repeaters are legalized first: the repair puts them over the lanes, about 45 um
+# apart, and only legalization moves them into the channels, so that in release 1.1 the rule found 457 of them
+# and left 1,294 smaller buffers on nets over 60 um, most of them crossings of 88 um on BUFx4f to BUFx6f.
+detailed_placement
 set upsized 0
 foreach inst [$block getInsts] {
   if {![regexp {^BUFx([0-9]+)f?_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] -> drive flavor] || $drive >= 12} {

@@ -25,6 +25,11 @@ source $::env(KIT)/setRC.tcl
 set_wire_rc -clock -layer M5
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 set_global_routing_layer_adjustment M2-$top_layer 0.25
+# The detailed route below takes every signal net again along this session's guides, so the channels keep the
+# route stage's M3 setting: without it one crossing of the slice came out at 751 ps after the ECO.
+if {[info exists ::env(CHANNEL_M3_ADJUSTMENT)]} {
+  source flow/channel_layers.tcl
+}
 
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
