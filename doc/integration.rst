@@ -77,8 +77,9 @@ the setup budget sits halfway between them, to the nearest 5 ps, and the hold bu
 5 ps but at least 12 ps below the earliest outside delay. In the shift mode each port group keeps its functional
 hold budget and takes a setup budget by the same rule from the shift mode's figures, and the scan ports take both
 from the rule. ``scripts/budget_rule.py`` computes them from the flat timing tables; the present ones come from the rederive layouts, and the constraints files carry the table next to
-the budgets. The sign-off configuration of each partition holds its SDC to them, and both partitions are rebuilt
-and signed off against them in the release-1.1 run.
+the budgets. The sign-off configuration of each partition holds its SDC to them, and both partitions were rebuilt
+and signed off against them in the second release-1.1 run (release-1.1b, SIGNOFF PASS for both). The table below
+is generated from flat timing of the crossings-b slice on release 1.1's partitions, the last finished slice layout.
 
 The merge's flush ports 0 to 2 have two budgets each. Cells 4 to 7 of a row (data bits 144 to 287) come straight
 from the split station, about 300 um away, and cells 0 to 3 with the header and valid from the join station a few

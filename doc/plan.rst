@@ -490,6 +490,15 @@ strip below them. A split station is fenced to the height of its lane's flush pi
 side, so that its wires leave from the middle of the lanes, and the join stations keep the whole height of the
 merge's channel.
 
+A crossing's repeaters stand in the channels at the height of the lanes' west pins (50 to 86 um), while its free M6
+track over the lane can lie up to 70 um higher, so each segment climbs in the channel at both ends. On M3
+(36 ohm/um) such a climb made a segment of release 1.1 end at 449 ps of slew, against 320 ps allowed and the
+288 ps that the route stage aims at to leave room for another route. The route and ECO stages therefore take 90%
+of M3 away in the channels between the partitions, so that the climbs run on M5 and M7 (19 and 12.5 ohm/um), and
+every repeater that drives a net over 60 um is at least a ``BUFx12f``, sized once the repeaters are legalized into
+the channels. With both, no crossing repeater of the crossings-b layout was over 288 ps on the route stage's own
+extraction (crossings record).
+
 .. include:: bus_tracks.rst
 
 Segment delays
@@ -576,11 +585,12 @@ Flat timing (``make flat-timing``) reads every level's netlist and parasitics, l
 partitions as logic, and times each segment through the partition pins that it crosses in all four lane
 placements. ``make bus-tables`` turns its tables into the one below. A net that crosses a partition pin is one net
 there, and OpenSTA keeps only the slice's parasitics of it, so the stub from the pin to the first cell inside the
-partition is left out, and only the pins on it load the net. The table holds the final layouts of the rederive
-run (all levels built at ``cf904c4``) with their extracted parasitics. Every segment meets setup at SS with at least
-132 ps to spare (the flush of ``u_lane0`` into the merge) and hold at FF with at least 21 ps (``u_lane0``'s
-release). The release-1.0 layouts had 90 ps and 0.3 ps (the flush of ``u_lane0`` into its join station); on the
-strip-rebuild layouts one segment missed hold by 1.4 ps, before the slice's hold margin rose to 20 ps.
+partition is left out, and only the pins on it load the net. The table holds the crossings-b slice (built with
+``051f58a``'s flow from release 1.1's placement, on release 1.1's partitions) with its extracted parasitics, the last
+finished slice layout. Every segment meets setup at SS with at least 193.9 ps to spare (``tile_free``) and hold at
+FF with at least 18.7 ps (the credit of ``u_lane0``). The rederive layouts had 132 ps and 21 ps, release 1.1's
+178.8 ps and 6.4 ps (the release of ``u_lane0``, before the slice's hold repair kept 20 ps after the route), and on
+the strip-rebuild layouts one segment missed hold by 1.4 ps.
 
 .. include:: bus_segments.rst
 

@@ -1,6 +1,125 @@
 Release 1.1
 ===========
 
+Release 1.1 was run twice. The second run is the release: commit ``051f58a``, built once by ``make -j3 THREADS=8
+signoff`` in a ``git clone`` of main beside the checkout, with an empty build folder, started at 22:38 on
+2026-12-27 (run "release-1.1b"). The first run, of ``328a367`` (run "release-1.1"), failed at the merge and is kept
+below.
+
+What the second run carries beyond the first:
+
+- shift-mode port budgets by the segment-sharing rule, group by group (Tislit-GRD plan, Port budgets), in place of
+  the catch-all entries; hold budgets no more lenient than the shift mode's (``02608fb``);
+- the ECO's judge reads setup and hold on its own extraction as well as slew (``02608fb``), and a failed partition
+  sign-off no longer keeps the release run from the slice's (``154673e``);
+- the slice's hold repair after the route and in the ECO keeps 20 ps;
+- the crossings built for slew: little M3 in the channels, a 10% slew margin in the route stage's repair, and
+  crossing repeaters sized after legalization (crossings record);
+- a flat-timing margin check, 30 ps of setup and 8 ps of hold on every segment and budget line
+  (``scripts/flat_margins.py``).
+
+Verdicts of the second run
+--------------------------
+
+=========================  ==========================================================================================
+Level or check             Result
+=========================  ==========================================================================================
+grd_lane                   **SIGNOFF PASS** (28 passed): setup +24.2 ps (func SS), hold +8.7 ps (FF), clock-pin slew
+                           41.2 ps, port skew 11.5 ps, IR 0.50%, worst slew 290 ps, mutants 100 / 100
+grd_merge                  **SIGNOFF PASS** (28 passed): setup +4.3 ps (func SS, ``row_line[2]`` to
+                           ``u_cleared.read_cleared[4]``), hold +8.3 ps (FF), clock-pin slew 35.1 ps, port skew
+                           34.6 ps, IR 0.33%, worst slew 319.1 ps (at most 320), mutants 96.7 / 100
+grd_slice                  **not built**: its ECO stage stopped in its second round with a tool error (below), so its
+                           final database, its sign-off and every own check on the final netlists did not run
+own checks                 own tests on RTL pass (``run_own: PASS``); scan shift passes through the lane's 5 and the
+                           merge's 6 chains; the slice's scan shift, the gate-level tests, SLVT share, flat timing
+                           and its margins did not run (no slice netlist), and the summary counts them failed
+=========================  ==========================================================================================
+
+The tool's lines::
+
+    SIGNOFF PASS grd_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS grd_merge: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The run ended after 9,447 s with make's exit status 2 and its summary::
+
+    sign-off grd_lane                                          PASS
+    sign-off grd_merge                                         PASS
+    sign-off grd_slice                                         FAIL (verdict line missing: 0 of 1)
+    own tests on RTL (latency, lane rules, four-state reset)   PASS
+    own tests on the final gate netlists                       FAIL (verdict line missing: 0 of 1)
+    scan shift (lane, merge, slice)                            FAIL (verdict line missing: 2 of 3)
+    SLVT share                                                 FAIL (verdict line missing: 0 of 1)
+    flat timing                                                FAIL (verdict line missing: 0 of 1)
+    flat timing margins (30 ps setup, 8 ps hold)               FAIL (verdict line missing: 0 of 1)
+    make: make[1]: *** [flow/backend.mk:91: build/grd_slice/eco.odb] Error 1
+    make: exit status 2
+    RELEASE FAIL: 7 of 10 items failed
+
+The slice's ECO stage
+~~~~~~~~~~~~~~~~~~~~~
+
+The route stage ended with no overflow and no route violation, setup +15.6 ps and hold +20.0 ps on its global-route
+estimate. Its own extraction had 23 pins over 288 ps, worst 539.6 ps at ``wire4377/A``: a ``BUFx12f`` crossing
+``u_lane2`` whose guides hold 124 um of M6, 235 um of M7 and 94 um of M5 for an 89 um span, so the crossing left
+the full M6 over the lane through the north strip. Ten of the 23 are crossing repeaters, three are the plane
+store's read data (309 ps). The crossings' guides hold 5.8 mm of vertical M3 (24.8 mm in the first run). So the
+channels no longer climb on M3, but in this layout the detours over ``u_lane2`` (79% of its M6 global-route supply
+in the plan's count) grew instead, and the route stage misses its 288 ps aim by far.
+
+The ECO's first round added 55 cells and routed 110 nets again; judged on its own extraction it left 2 pins over
+320 ps (``wire4342/A`` 402.1 ps, ``wire3308/A`` 334.8 ps) at setup +46.5 ps and hold +19.5 ps, so a second round
+started from it. That round stopped in its repair::
+
+    [ERROR RSZ-0074] Failed to build tree from global routes for pin 'g_station\[2\].u_join.half_data\[42\]$_DFF_P_/QN'
+    and net '_00661_' at grid (461415, 37905): found route to 1 pins, expected 2
+
+The pin stands in the channel between ``u_lane2`` and ``u_lane3``, where the ECO's global route now takes 90% of
+M3 away; the first round, from the route stage's database, had not met the error. A second round without the
+channel setting, run after the release on the second build's first-round database with the same scripts otherwise,
+stopped on the same error at the same pin, so the channel setting is not its cause. The cause is not found yet.
+
+
+Stages of the second run (flow reports; WNS / TNS / hold in ps)
+----------------------------------------------------------------
+
+=========  =====================  ============================  ============================
+Level      Stage                  Second run (``051f58a``)       First run (``328a367``)
+=========  =====================  ============================  ============================
+grd_lane   placement              +18.0 / 0 / +14.8              +18.0 / 0 / +14.8
+grd_lane   global route, repaired +10.1 / 0 / +7.4               +19.3 / 0 / +9.3
+grd_lane   ECO (1 round), final   +24.2 / 0 / +8.7, 155 cells    +14.1 / 0 / +9.3, 176 cells
+grd_merge  placement              -53.2 / -2,082 / +15.7         -53.2 / -2,082 / +15.7
+grd_merge  global route, repaired -0.6 / -0.6 / +10.0            +16.3 / 0 / +9.9
+grd_merge  ECO (1 round), final   +4.3 / 0 / +7.3, 245 cells     -0.8 / -0.8 / -4.6, 213 cells
+grd_slice  placement              +49.9 / 0 / +28.8              +49.9 / 0 / +28.8
+grd_slice  clock tree             +34.7 / 0 / +2.4, 1,706        +34.7 / 0 / +2.4, 457
+                                  repeaters made BUFx12f         repeaters made BUFx12f
+grd_slice  global route, repaired +15.6 / 0 / +20.0, 0 viol.     +15.6 / 0 / +10.7, 0 viol.
+grd_slice  ECO round 1, extracted +46.5 / 0 / +19.5, 55 cells,   +46.9 / 0 / +9.9, 30 cells
+                                  2 pins over 320 ps
+grd_slice  ECO round 2            stopped (RSZ-0074)             not needed
+=========  =====================  ============================  ============================
+
+Times: partitions ready at 23:49 (lane) and 23:53 (merge), 71 and 75 minutes after the start; route stages
+2,259 s (lane), 2,285 s (merge), 2,190 s (slice); ECO stages 1,456 s and 1,870 s; the slice's clock tree 328 s.
+The partitions' sign-off runs took 492 s and about 480 s.
+
+
+Second build of the slice
+-------------------------
+
+The slice's route and ECO stages were run a second time in a clone of ``051f58a`` with its own build folder, from
+the release build's clock-tree database and partitions, at 8 threads beside the release run. Its route summary and
+its first ECO round's judge were the release's figure for figure (the same 2 pins over 320 ps, +46.5 ps and
++19.5 ps), and its second round stopped on the same RSZ-0074 error at the same pin. So the layout repeats, and the error is not a chance of one run. Neither build has a
+final slice database, so the second build's ``signoff run --only electrical,slack,clocks`` and flat timing could not
+run.
+
+
+First run (``328a367``)
+-----------------------
+
 Release commit ``328a367``. Run: ``git clone`` of main at ``328a367`` into a new folder beside the checkout, with an
 empty build folder, then, once, ``make -j3 THREADS=8 signoff``, started at 17:50 on 2026-12-27. The Makefile pins
 each level's layout to its thread count (partitions 4, slice 8); ``THREADS=8`` sets the tests, the own checks and
@@ -18,7 +137,7 @@ What the release carries beyond the rederive run (``cf904c4``):
 - a slice floorplan and clock tree that repeat exactly (``328a367``, below).
 
 Verdicts
---------
+~~~~~~~~
 
 =========================  ==========================================================================================
 Level or check             Result
@@ -64,7 +183,7 @@ command (``signoff run signoff/grd_slice.toml -j 8 --record --out build/signoff/
 release run go on to the slice's sign-off after a partition's fails.
 
 Stages (flow reports; WNS / TNS / hold in ps)
----------------------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 =========  =====================  ============================  ============================
 Level      Stage                  Release 1.1 (``328a367``)      Rederive (``cf904c4``)
@@ -86,7 +205,7 @@ slice's layout took from 18:41 (floorplan) to 19:38 (final database); the partit
 46 and 51 minutes after the start (17:50).
 
 The merge's misses
-------------------
+~~~~~~~~~~~~~~~~~~
 
 The merge's ECO round read +25.1 / +8.9 ps on its estimate and -0.8 / -4.6 ps on its own routed and extracted
 wires; the judge of this release checked slew only, so the stage passed it on. The shift-mode hold miss comes from
@@ -113,7 +232,7 @@ period (-45 ps); the rule moved its flush inputs' setup budgets from 330 to 455 
 paths from those pins less time.
 
 Second build of the slice
--------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The slice's route, ECO and finish stages were run a second time in another folder, from the release build's
 clock-tree database and partitions (``328a367``, 8 threads), beside the release build's own slice route. Its route
@@ -130,7 +249,7 @@ including its one failing line (below).
 
 
 Why the slice's detailed route did not repeat
----------------------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Earlier records found two builds of the slice at the same commit content differing from the detailed route on
 (release-1.0 record: 8 and 5 route violations). Three route stages of the rederive slice were run on this machine
@@ -175,7 +294,7 @@ of the detailed router was needed. The partitions' own stages were not compared 
 found them repeating at 4 threads.
 
 Slew on the crossings
----------------------
+~~~~~~~~~~~~~~~~~~~~~
 
 The route stage's own extraction of the rederive slice (``route.spef``) has 30 pins over 288 ps at SS and 11 over
 the 320 ps limit, worst ``wire4639/A`` 425.3 ps, ``wire3403/A`` 416.8, ``wire4592/A`` 396.9 and ``wire3702/A``
@@ -206,7 +325,7 @@ worst ``wire4598/A`` 449.1 ps and ``wire3674/A`` 413.6 ps; the ECO's round (30 c
 to 300.4 ps (``wire3674/A``, sign-off of the second build), over the 288 ps asked for and under the limit.
 
 Port budgets and flat timing
-----------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The budgets of ``328a367`` come from the segment-sharing rule applied to flat timing of the rederive layouts
 (``scripts/budget_rule.py``; Tislit-GRD plan, Port budgets). Flat timing of the release layouts (``make
@@ -229,7 +348,7 @@ rederive layouts and -29 ps here, 8 ps of the 12 ps that the rule leaves the out
 plan and the integration notes come from this run (``make bus-tables``).
 
 Open after this release
------------------------
+~~~~~~~~~~~~~~~~~~~~~~~
 
 - The merge's two misses, and the flat-timing line, are fixed in ``02608fb`` and ``154673e`` but not yet through a
   clean build; the next release run is one ``make signoff`` of main.

@@ -115,6 +115,20 @@ release-1.1         328a367     grd_slice    clock tree    +34.7      0         
 release-1.1         328a367     grd_slice    global route  +15.6      0           +10.7      0         0      75,723
 release-1.1         328a367     grd_slice    ECO, final    +46.9      0           +9.9       0         0      75,730
 release-1.1         328a367     grd_slice    sign-off      +46.9      0           +9.9       n/a       0      75,730
+release-1.1b        051f58a     grd_lane     placement     +18.0      0           +14.8      0         n/a    6,108
+release-1.1b        051f58a     grd_lane     ECO, final    +24.2      0           +8.7       0         0      6,618
+release-1.1b        051f58a     grd_lane     sign-off      +24.2      0           +8.7       n/a       0      6,618
+release-1.1b        051f58a     grd_merge    placement     -53.2      -2.082      +15.7      0         n/a    9,436
+release-1.1b        051f58a     grd_merge    ECO, final    +4.3       0           +7.3       0         0      9,944
+release-1.1b        051f58a     grd_merge    sign-off      +4.3       0           +8.3       n/a       0      9,944
+release-1.1b        051f58a     grd_slice    placement     +49.9      0           +28.8      n/a       n/a    75,129
+release-1.1b        051f58a     grd_slice    clock tree    +34.7      0           +2.4       n/a       n/a    75,871
+release-1.1b        051f58a     grd_slice    global route  +15.6      0           +20.0      0         0      75,881
+release-1.1b        051f58a     grd_slice    ECO round 1   +46.5      0           +19.5      0         0      n/a
+crossings-a         n/a         grd_slice    global route  +16.0      0           +20.0      0         0      75,726
+crossings-b         n/a         grd_slice    clock tree    +34.7      0           +2.4       n/a       n/a    75,868
+crossings-b         n/a         grd_slice    global route  +15.6      0           +20.0      0         0      75,876
+crossings-b         n/a         grd_slice    ECO, final    +46.6      0           +19.2      0         0      75,879
 ==================  ==========  ===========  ============  =========  ==========  =========  ========  =====  ==========
 
 The slice's figures of the placement run are not meaningful: its partitions were timed from views written before their
@@ -123,7 +137,7 @@ clocks, which count each partition's insertion delay against the paths that leav
 route with the first pass's settings, which went on past it. Records of the runs that decided something: first-synthesis.rst,
 placement.rst, function-checks.rst, lane-route.rst, merge-route.rst, lane-signoff.rst, lane-rerun.rst,
 slice-trial.rst, slice-route.rst, signoff-first.rst, rtl-freeze.rst, clean-rebuild.rst, flush-stations.rst,
-lane-clock.rst, strip-trial.rst, strip-rebuild.rst, stack-pitch.rst, release-1.0.rst, keepout.rst, pin-bands.rst and rederive.rst. The flush-stations placement overflow is the placement stage's own estimate, and its global-route
+lane-clock.rst, strip-trial.rst, strip-rebuild.rst, stack-pitch.rst, release-1.0.rst, keepout.rst, pin-bands.rst, rederive.rst, release-1.1.rst and crossings.rst. The flush-stations placement overflow is the placement stage's own estimate, and its global-route
 line is after repair, with the overflow of the route stage's global route; its final line skips the ECO stage. The route lines are after extraction. The
 slice-trial lines rest on trial views of the partitions and are estimates. The strip-trial line rests on the
 partitions' placement-stage abstracts and gives overflow and area only. The strip-rebuild slice lines at d51dd4e are its
@@ -141,7 +155,7 @@ routing, electrical, slack and clocks only. The rederive line at cf904c4 is a wh
 layout (SIGNOFF OPEN on the two pending slew pins; DRC on the check's 202 sampled windows). The other rederive
 lines are both partitions and the slice built again at cf904c4 on the re-derived budgets; their sign-off lines are
 whole recorded runs (SIGNOFF PASS at each level).
-The release-1.1 lines are the clean build of 328a367 (release-1.1.rst); the merge's sign-off hold is the shift
+The release-1.1b lines are the second clean build of release 1.1, at 051f58a (release-1.1.rst); the slice stopped in its ECO stage's second round, and its ECO line is the first round judged on its own extraction. The crossings-a and crossings-b lines are scratch builds of the slice from release 1.1's partitions, clock tree (crossings-a) and placement (crossings-b), with main's flow scripts between 90878a6 and 051f58a (crossings.rst). The release-1.1 lines are the clean build of 328a367 (release-1.1.rst); the merge's sign-off hold is the shift
 mode's at FF, where it failed.
 The merge's lines at b160a45 were built again at 239722d (its ECO stage reran for the changed script) with the same
 figures.

@@ -12,56 +12,47 @@ halves, through a split and a join station in the channels.
 
 ## Targets and results
 
-**Main is not yet signed off by a clean `make signoff`.** The verdicts in the table come from the rederive build:
-both partitions and the slice built by `make` at commit `cf904c4` in a working build folder, stage by stage, and
-each level signed off there by a whole `signoff run --record` (SIGNOFF PASS for `grd_lane`, `grd_merge` and
-`grd_slice`, rederive record). Main has changed the build since: port budgets by a segment-sharing rule, an ECO
-stage judged on its own extracted wires, and a slice floorplan and clock tree that repeat exactly.
+**Main is not signed off.** Release 1.1 was built twice from a clean checkout by one `make signoff`, and neither
+run passed (`runs/release-1.1.rst`). The second run, of `051f58a` (run "release-1.1b"), gave **SIGNOFF PASS for
+`grd_lane` and `grd_merge`**, but the slice's ECO stage stopped in its second round on an OpenROAD error (RSZ-0074,
+the repair could not build a net's tree from the global route at a join station's register), so the
+slice has no final layout in that build, and its sign-off and the own checks on the final netlists did not run. A
+second build of the slice's route and ECO from the same clock tree repeated the release's figures and stopped on
+the same error at the same pin. The first run, of `328a367` (run "release-1.1"), failed at the merge, whose causes
+`02608fb` fixed; its slice passed every check of its own.
 
-Release 1.1 is one clean `make signoff` of `328a367` (`runs/release-1.1.rst`): `grd_lane` SIGNOFF PASS (setup
-+14.1 ps, hold +3.6 ps), **`grd_merge` SIGNOFF FAIL** on slack (setup -0.8 ps at SS on an internal path after the
-ECO's route, and shift-mode hold -9.3 ps at FF on `tile_close_count`, whose functional hold budget the rule had made
-more lenient than the shift mode's). The causes are fixed in `02608fb` (hold budgets capped at the shift mode's; the
-ECO's judge also reads setup and hold on its own extraction) and are not yet through a clean build. The slice's
-layout in the release build, and a second build of its route, ECO and finish stages from the same clock tree, are
-identical (DEF, netlist and parasitics).
-
-Repeatability: from the same clock-tree database the slice's route stage repeats exactly at 8 threads (three runs,
-identical extraction and final netlist). Before `328a367` the slice's floorplan and clock tree did not: its station
-groups took their cells in the order of their handles' addresses, and the mirroring after the clock tree flipped
-some of the stations' clock delay buffers differently from run to run, so two clean builds could route differently.
-
-The table gives release 1.1's figures: the clean build of `328a367` (`runs/release-1.1.rst`, run "release-1.1"),
-with the rederive build's figure beside a miss where it passed. `runs/runs.rst` has the table of runs. Power and IR
-rest on the SRAMs' typical-only Liberty and are estimates.
+The table gives the partitions' figures from release-1.1b and the slice's from release-1.1, the last run that
+finished the slice, with other runs named where they add to them. `runs/runs.rst` has the table of runs. Power and
+IR rest on the SRAMs' typical-only Liberty and are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS, 0.909 ns, 27 ps uncertainty, 5% OCV | slack >= 0 | lane +14.1 ps; **merge -0.8 ps** (one internal path; rederive +8.5); slice +46.9 ps | release-1.1 |
-| Hold at FF, 8 ps uncertainty | slack >= 0 | lane +3.6 ps (shift FF); **merge -9.3 ps** (shift FF, `tile_close_count`; rederive +8.2); slice +9.9 ps | release-1.1 |
-| Placement timing within 5% of the period | WNS >= -45 ps | lane +18.0 ps, **merge -53.2 ps** (rederive -38.2); slice +49.9 ps | release-1.1 |
-| Slice global route without overflow | 0 at the flow's adjustment | 0 at no further adjustment; route and ECO stages ended with 0 violations | release-1.1 |
-| Bus segments and port budgets (flat timing, four placements) | every segment meets, every budget holds | every segment meets (setup worst +178.8 ps, `tile_free`; hold worst +6.4 ps, release of `u_lane0`); **one budget line fails**: the merge's far `flush2_` bits in the shift mode at FF, 79 ps outside against 80 | release-1.1 |
+| Setup at SS, 0.909 ns, 27 ps uncertainty, 5% OCV | slack >= 0 | lane +24.2 ps, merge +4.3 ps (sign-off); slice +46.9 ps (sign-off, release-1.1), +46.5 ps after the first ECO round of release-1.1b | release-1.1b, release-1.1 |
+| Hold at FF, 8 ps uncertainty | slack >= 0 | lane +8.7 ps, merge +8.3 ps (sign-off); slice +9.9 ps (sign-off, release-1.1), +19.5 ps after the first ECO round of release-1.1b | release-1.1b, release-1.1 |
+| Placement timing within 5% of the period | WNS >= -45 ps | lane +18.0 ps, **merge -53.2 ps** (rederive -38.2); slice +49.9 ps | release-1.1b |
+| Slice global route without overflow | 0 at the flow's adjustment | 0, and 0 route violations | release-1.1b |
+| Slew on the crossings at the route stage's own extraction | <= 288 ps (90% of 320) | **23 pins over, worst 539.6 ps** (a detour over `u_lane2` through the north strip); crossings-b: no crossing repeater over 288 ps (11 pins over, worst 321.1 ps, the plane store's read data); release-1.1: 30 over, worst 449.1 ps | release-1.1b, crossings-b |
+| Bus segments and port budgets (flat timing, four placements), with 30 ps of setup and 8 ps of hold margin | every segment and budget line | **not run in release-1.1b** (no slice netlist); on the crossings-b slice with release-1.1's partitions every line passes and keeps the margins (208 budget lines, 114 segments; narrowest 8.0 ps of hold, lane flush outputs at `u_lane1`) | crossings-b |
 | Throughput, runs of four, no misses | >= 110.9 per 1,000 cycles | 125.0 (bench workload); 115.9 at 40 visibilities a subtile, the smallest that meets it (107.9 at 36) | sign-off bench, `tb/run_subtiles.sh` |
 | Visibility port to `u_lane3` input register | <= 4 cycles | 3 on RTL; 3 on the final gate netlists | own tests (release-1.1) |
 | `u_lane0` flush output to merge input | <= 3 cycles | 3 on RTL; 3 over 312 rows on the final gate netlists | own tests (release-1.1) |
 | No control output unknown after reset | none | none on RTL; none on the final gate netlists | own tests (release-1.1) |
 | SLVT share | <= 35% of cells | lane 7.6%, merge 9.7%, top 8.0%, whole slice 8.1% with the lane counted four times | release-1.1 |
-| Starting utilization | lane 54%, merge 52% | 54.0%, 52.0% at the floorplan; 60.3% and 56.5% final (sign-off) | release-1.1 |
-| Static IR drop | 0.6% per partition, 2.4% slice | lane 0.51%, merge 0.32%, fed at the stack sites; slice 2.34% at the assumed bump map, by sign-off | release-1.1 |
-| Mutants caught (all / control) | 85% / 70% | lane 100 / 100, merge 96.7 / 100 (one survivor, see Open), slice 100 / 100 | release-1.1 |
-| Coverage of lines and branches | 90% | lane and merge 100% / 100%; slice 100% / 99.4% | release-1.1 |
-| Scan shift through every chain | all chains | lane 5 and merge 6 alone; at the slice all 29 chains from its ports, on the final databases | release-1.1 |
-| Sign-off (`signoff run`) | SIGNOFF PASS at every level | grd_lane **SIGNOFF PASS** (28 passed); grd_merge **SIGNOFF FAIL** (27 passed, failed: slack); grd_slice **SIGNOFF FAIL** (28 passed, failed: levels, which reads the merge's failed run; every check of its own passed) | release-1.1 |
+| Starting utilization | lane 54%, merge 52% | 54.0%, 52.0% at the floorplan; 60% and 57% final (flow) | release-1.1b |
+| Static IR drop | 0.6% per partition, 2.4% slice | lane 0.50%, merge 0.33%, fed at the stack sites; slice 2.34% at the assumed bump map (release-1.1), 1.44% on the crossings-b layout | release-1.1b, release-1.1, crossings-b |
+| Mutants caught (all / control) | 85% / 70% | lane 100 / 100, merge 96.7 / 100 (one survivor, see Open); slice 100 / 100 (release-1.1) | release-1.1b |
+| Coverage of lines and branches | 90% | lane and merge 100% / 100%; slice 100% / 99.4% (release-1.1) | release-1.1b |
+| Scan shift through every chain | all chains | lane 5 and merge 6 alone (release-1.1b); at the slice all 29 chains from its ports (release-1.1) | release-1.1b, release-1.1 |
+| Sign-off (`signoff run`) | SIGNOFF PASS at every level | grd_lane **SIGNOFF PASS** (28 passed); grd_merge **SIGNOFF PASS** (28 passed); **grd_slice not run** (its ECO stage stopped) | release-1.1b |
 
-Cells against the requirements' estimates, without fill and taps (final layouts of release 1.1):
+Cells against the requirements' estimates, without fill and taps (final layouts; partitions of release-1.1b, top of release-1.1):
 
 | Level | Estimate | Synthesis | Final layout |
 |---|---|---|---|
-| lane, each | 23,000 | 18,576 | 24,869 |
-| merge | 19,000 | 21,594 | 28,389 |
+| lane, each | 23,000 | 18,576 | 24,641 |
+| merge | 19,000 | 21,594 | 28,942 |
 | top's own | 11,000 | 7,866 | 15,480 |
-| slice | 122,000 | 103,764 | 143,345 |
+| slice | 122,000 | 103,764 | 142,986 |
 
 The locked cell limits are twice these estimates on purpose, because synthesis settings alone move the count by
 half. `.ci/run` in a fresh clone of `328a367` with an empty `HOME` gave "ci: 12 passed, 0 failed" in 822 s at 4
@@ -69,55 +60,48 @@ threads, with the release-1.1 build running beside it, within the aim of 20 minu
 
 ## Status
 
-Figures are from the release-1.1 build of `328a367` unless a line names another run. This README's commit adds to
-`328a367` the fixes for release 1.1's misses (`02608fb`, `154673e`), which no clean build has yet been through,
-and records and documents.
+Figures are from the runs that the table names; the README's commit adds records and documents to `051f58a`.
 
 Closed in this work:
 
-- Release run: `make signoff` makes every step even after one fails, keeps `build/signoff.log` and ends with each
-  step's verdict; since `154673e` a failed partition sign-off no longer skips the slice's (in release 1.1 it did,
-  and the slice's sign-off was run by hand with the same command in the same build, see the record).
-- Repeatability: the slice's route stage repeats exactly at 8 threads from the same clock-tree database (three
-  runs). The slice's floorplan and clock tree now repeat too: station groups in name order, and no mirroring after
-  the clock tree, which had flipped some clock delay buffers differently from run to run. In release 1.1 a second
-  build of the slice's route, ECO and finish from the release's clock tree gave an identical layout, and
-  `signoff run --only electrical,slack,clocks` on it passed all three (SIGNOFF PARTIAL, 3 passed).
-- Port budgets by the segment-sharing rule (Tislit-GRD plan, Port budgets; `scripts/budget_rule.py`), from flat
-  timing's worst outside delay and the limit that the partition's own path accepts; the tables are generated from
-  release 1.1's flat timing (`make bus-tables`).
-- ECO judged on its own extraction: slew at SS, setup at SS and hold at FF (`flow/eco_judge.tcl`); a failing
-  round gets a second round, then the stage fails. It catches release 1.1's merge (setup -0.8, hold -4.6 ps).
-- CI: "ci: 12 passed, 0 failed" in 822 s, in a fresh clone of `328a367` with an empty `HOME`.
+- Shift-mode port budgets by the segment-sharing rule, group by group: each functional group keeps its hold budget
+  and takes a setup budget by the rule from the shift mode's flat timing, and the scan ports take both by the rule
+  (plan, Port budgets). Both partitions signed off against them (release-1.1b).
+- A flat-timing margin check (`make flat-margins`, in the own checks and the release summary): every segment and
+  budget line must keep 30 ps of setup and 8 ps of hold. It fails release 1.1's tables on 9 lines and passes the
+  crossings-b layout's; CI shows it failing on three bad inputs.
+- The slice's hold repair keeps 20 ps after the route and in the ECO. The release segment of `u_lane0`, +6.4 ps in
+  release 1.1's flat timing, was +27.2 ps on the crossings-b layout.
+- Crossings built for slew (crossings record): little M3 in the channels between the partitions, a 10% slew margin
+  in the route stage's repair, and crossing repeaters sized once legalized (the clock-tree stage had sized only 457
+  of them, now 1,706). On the crossings-b layout no crossing repeater was over 288 ps at the route stage.
+- Both partitions signed off from a clean build of the release commit (release-1.1b), the merge for the first time
+  inside a release run.
 
 Open:
 
-- Release 1.1 is not signed off. `grd_merge` gave SIGNOFF FAIL on slack (setup -0.8 ps at SS on one internal path
-  after the ECO's route, which the ECO's judge did not yet read; shift-mode hold -9.3 ps at FF on `tile_close_count`,
-  whose functional hold budget the rule had made more lenient than the shift mode's), and its placement timing
-  (-53.2 ps) misses the 5% target. The merge alone, built at `02608fb` from an empty build folder, gave SIGNOFF PASS (29 passed; setup +4.3 ps, hold +8.3 ps); no slice has been built on it, and `154673e` changes it again. The slice's whole sign-off gave SIGNOFF FAIL on `levels` alone, which reads the merge's failed run: its own 28 checks passed (setup +46.9 ps, hold +9.9 ps, IR 2.34%, clock-pin slew 43.3 ps, worst slew 300.4 ps, DRC on the check's sampled windows, LVS traced to the cells' pins).
-- Flat timing of release 1.1 fails one budget line (the merge's far `flush2_` bits, shift mode at FF, 79 ps outside
-  against 80; fixed in `154673e`, not yet built), and several lines keep less than the 30 ps of setup and 8 ps of
-  hold margin asked for: the lane's `scan_in` in the shift mode (18 ps setup), `vin_release` at `u_lane0` (1 ps of
-  hold in the shift mode, 6 ps in the functional), the merge's catch-all inputs in the shift mode (2 ps), and the
-  release segment of `u_lane0` (+6.4 ps of hold). The shift mode's budgets are not yet set by the rule, and the
-  rule's hold share (12 ps) did not cover the change at `vin_release` between the rederive and release layouts
-  (8 ps). A second slice layout from other inputs has not been timed flat; the second build from the same inputs
-  is identical and gives the same figures.
+- The slice's ECO stage stops in its second round on RSZ-0074 in both builds of `051f58a` (release-1.1b and its
+  second build), and also without the channel M3 setting, so that setting is not the cause; the cause is not found
+  (release-1.1 record). Until the slice finishes, release 1.1 has no slice sign-off, no flat timing, no slice scan
+  shift, no SLVT share and no gate-level tests on its netlists. It stands in `signoff/pending`.
+- Slew on the crossings at the route stage: met on the crossings-b layout, missed on release-1.1b's (23 pins over
+  288 ps, worst 539.6 ps), where full M6 over `u_lane2` sent crossings through the north strip on M7 and M5. Three
+  attempts (a repeater in every channel with `BUFx12f` on long nets; little M3 in the channels with the route-stage
+  margin; sizing after legalization) have not made it hold on every layout; the ECO repairs the pins on their
+  extraction. It stands in `signoff/pending`.
+- The merge's placement timing, -53.2 ps against -45 ps (5% of the period), in both release runs: its
+  `drain_ready` budget of 445 ps by the rule leaves 437 ps for the fanout to 514 drain registers, which gets its
+  timing repair only after the clock tree (+4.3 ps at sign-off). It stands in `signoff/pending`.
+- The merge's worst slew at sign-off is 319.1 ps against 320 ps (release-1.1b), a margin of 0.9 ps.
 - A surviving mutant of the merge (29 of 30 caught, above the 85% limit, in every recorded run): the reset taken
   off the merge's `arriving` flag (a read issued in the last cycle). Read from the RTL, not proven: the first reset
   cycle clears the buffers' `complete` flags, so no read issues after it and `arriving` is 0 from the second reset
   cycle on; only a reset shorter than two cycles would show the change, and the interface page sets the minimum at
   four. The bench already resets part-way through a drain (`reset_clk`, `reset_min`); no test within the
   specification was found that can catch it (rederive record).
-- Slice IR margin: 0.06 points under the 2.4% limit on `VDD` (worst at `u_lane3`), at the assumed bump map of the
-  integration notes; a change to the top's cells or to the bump map can cross it.
-- Slew on the crossings by construction: the route stage's own extraction of the rederive slice has 30 pins over
-  288 ps (90% of the limit) and 11 over 320 ps, worst 425.3 ps, on repeater segments across `u_lane1` whose ends
-  climb about 60 um on M3 from the repeater rows to the M6 track (global route guides; 6.05 kOhm and 49 fF on one
-  such net). The ECO stage repairs them on the extracted wires and now judges its own result (a second round, then
-  failure, while any pin is over 320 ps); the target of 288 ps at the route stage needs repeater rows at the track's
-  height or climbs kept on M5 and M7, which are not built (release-1.1 record).
+- Slice IR: 2.34% against 2.4% on `VDD` in release 1.1 (worst at `u_lane3`); the crossings-b layout read 1.44%
+  with the same configuration and the sign-off command at 1.6d, at a different worst point (an SRAM of the plane
+  store). The difference has not been traced.
 - In a four-state gate simulation, synthesis's folding of a synchronous reset under a mux on the flop's own output
   leaves a dispatcher use count unknown through reset, and `apb_pready` unknown at the first tap write. The gate
   latency test therefore starts its flops two-state; the fix belongs to synthesis.
@@ -129,7 +113,8 @@ Open:
 Closed earlier: the specification and review table, the reference model, the RTL, the testbench, sign-off's function
 checks at every level, the own RTL tests, the lane's clock-pin slew, the slice's clock-pin slew and port skew, the
 slice's global route without overflow, the V6 spacing markers of the grid stacks, the generated bus-segment and
-port-budget tables, `make handoff` with the plan and budgets, release 1.0 and CI.
+port-budget tables, `make handoff` with the plan and budgets, release 1.0, the release run's summary of every step,
+the ECO judged on its own extraction, the repeatable slice floorplan and clock tree, and CI.
 
 ## Layout of the repository
 
@@ -161,7 +146,7 @@ the project needs and does not contain: only its SIGNOFF PASS counts as signed o
 | `make place` | floorplan, power grid and placement of all three levels |
 | `make own-tests` | latency, lane rule and four-state reset simulations on RTL |
 | `make own-tests-gates` | the latency and four-state reset simulations on the final gate netlists |
-| `make own-checks` | scan shift, SLVT share and flat timing |
+| `make own-checks` | scan shift, SLVT share, flat timing and its margins (30 ps setup, 8 ps hold) |
 | `make handoff` | GDS, netlist, SPEF, DEF and SDC of every level, with LEF and Liberty of the partitions, in `build/handoff/` |
 | `make signoff` | every level from a clean checkout to GDS, then the sign-off command and the own checks; every step runs even after one fails, and the run ends with each step's verdict (`build/signoff.log`) |
 
