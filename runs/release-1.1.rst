@@ -77,7 +77,14 @@ started from it. That round stopped in its repair::
 The pin stands in the channel between ``u_lane2`` and ``u_lane3``, where the ECO's global route now takes 90% of
 M3 away; the first round, from the route stage's database, had not met the error. A second round without the
 channel setting, run after the release on the second build's first-round database with the same scripts otherwise,
-stopped on the same error at the same pin, so the channel setting is not its cause. The cause is not found yet.
+stopped on the same error at the same pin, so the channel setting is not its cause. The net has three pins: the
+join station's register (``SDFHx1`` at 459.81, 38.07 um), a hold buffer that the first round added in the next site
+of the same row (``hold7404`` at 459.32 um) and the crossing repeater ``wire2457`` 6 um east. The global route that
+the repair reads reaches only one of the two loads. The ECO session takes that global route from the guides stored
+in the database it reads: with the guides cleared, ``estimate_parasitics -global_routing`` stops with EST-0005. So
+the second round repairs on the guides that the first round stored, and the guide of this net misses the hold
+buffer placed beside its driver. A round that clears the guides and runs a full global route first is the next
+step; a first try of it in a scratch copy of the ECO script did not get its global route to run and was left.
 
 
 Stages of the second run (flow reports; WNS / TNS / hold in ps)

@@ -55,8 +55,8 @@ Cells against the requirements' estimates, without fill and taps (final layouts;
 | slice | 122,000 | 103,764 | 142,986 |
 
 The locked cell limits are twice these estimates on purpose, because synthesis settings alone move the count by
-half. `.ci/run` in a fresh clone of `328a367` with an empty `HOME` gave "ci: 12 passed, 0 failed" in 822 s at 4
-threads, with the release-1.1 build running beside it, within the aim of 20 minutes.
+half. `.ci/run` in a fresh clone of `051f58a` with an empty `HOME` gave "ci: 13 passed, 0 failed" in 1,205 s at 4
+threads, 5 s over the aim of 20 minutes, with a slice ECO run beside it on the same machine.
 
 ## Status
 
@@ -114,7 +114,8 @@ Closed earlier: the specification and review table, the reference model, the RTL
 checks at every level, the own RTL tests, the lane's clock-pin slew, the slice's clock-pin slew and port skew, the
 slice's global route without overflow, the V6 spacing markers of the grid stacks, the generated bus-segment and
 port-budget tables, `make handoff` with the plan and budgets, release 1.0, the release run's summary of every step,
-the ECO judged on its own extraction, the repeatable slice floorplan and clock tree, and CI.
+the ECO judged on its own extraction, the repeatable slice floorplan and clock tree, and CI ("ci: 13 passed, 0
+failed", fresh clone of `051f58a`, empty `HOME`, 1,205 s).
 
 ## Layout of the repository
 
