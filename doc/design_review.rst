@@ -3,8 +3,9 @@ Tislit-GRD design review
 
 Each row below is a fault in the plan that was shown by working a concrete case through it, with the fix now in
 the plan and the interface page, and the test or run that covers it. Rows R10 to R13 came from a second reading of
-the fixed plan, rows R15 to R21 from a review of the bus plan's revision after the first full layout pass, and rows R22 to R28
-from a review of the north strip, the station fences and the port budgets derived from the built positions.
+the fixed plan, rows R15 to R21 from a review of the bus plan's revision after the first full layout pass, rows R22 to R28
+from a review of the north strip, the station fences and the port budgets derived from the built positions, and row
+R29 from working APB accesses cut by ``rst_n`` through the bridge and the register file.
 Runs named ``directed``, ``random`` and so on are runs of the slice testbench.
 
 .. list-table::
@@ -229,3 +230,17 @@ Runs named ``directed``, ``random`` and so on are runs of the slice testbench.
        over the partitions.
      - the slice floorplan's log (18 rows cut over the partitions) and the trial global route with every net
        across ``u_lane3`` on M6
+   * - R29
+     - A PDATA write that is refused because dispatching is enabled, with a minimum-length ``rst_n`` falling in the
+       first 2.5 ns after a ``pclk`` edge of its access phase: the ``clk`` side left reset about 8 ns after the fall,
+       while the bridge still held the request, and the request synchronizer's output stage, cleared by the same
+       reset, read 0 in the first cycle after it. The held request then ran again on the reset state and stored the
+       tap at plane 0 tap 0. Cut CTRL and PADDR writes were repeated the same way. ``rst_n``'s assertion also
+       reached the bridge's ``pclk`` state registers as plain data, so one edge could take them into different
+       branches.
+     - high
+     - ``grd_sync2`` has no reset on either stage, so the register file sees a request held across its reset and
+       ignores it until it drops. The bridge takes ``rst_n`` through a ``grd_sync2`` after its ``grd_reset_sync``.
+       The minimum ``rst_n`` is three ``pclk`` cycles, so the bridge has stopped passing accesses before the
+       ``clk`` side leaves reset.
+     - run ``reset_min`` (cut CTRL, PADDR and refused PDATA writes, read back after the reset)

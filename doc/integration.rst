@@ -157,7 +157,9 @@ chip's constraints need no timed path between them.
 
 ``rst_n`` and ``presetn`` may assert at any time, asynchronously. Each is synchronized inside the slice, so the chip
 need not release them in step with a clock. Their minimum lengths are in the interface page, under Resets. With
-``test_mode`` high both synchronizers are bypassed and the pins reach the logic directly.
+``test_mode`` high both reset synchronizers are bypassed and the pins reach the logic directly, but for the APB
+bridge, which takes ``rst_n`` through a two-flop synchronizer in every mode. ``pclk`` must run while either reset is
+low.
 
 Scan
 ----
@@ -166,7 +168,7 @@ The slice has 29 chains, numbered as in the interface page under Slice ports: fi
 in the top's ``clk`` domain and one in its ``pclk`` domain. As stitched, the top's ``clk`` chains hold 894 and 955
 flops (the second one the flush stations) and its ``pclk`` chain 73. In ``shift`` mode both clocks run at 100 MHz with ``scan_en`` and ``test_mode`` at 1, and
 ``rst_n`` and ``presetn`` are held high.
-All flops but those inside the reset synchronizers and two-flop synchronizers are on chains. The clock gates that
+All flops but those inside the reset synchronizers and the first stage of each two-flop synchronizer are on chains. The clock gates that
 synthesis inserts take ``scan_en`` on their test input.
 
 Power hookup

@@ -9,7 +9,8 @@ Clocks and conventions
 ----------------------
 
 ``clk`` runs at 1.1 GHz (period 0.909 ns) and clocks everything except the APB bridge. ``pclk`` runs at 100 MHz,
-asynchronous to ``clk``, and clocks only the APB bridge. Every register samples on the rising edge. A valid/ready
+asynchronous to ``clk``, and clocks only the APB bridge. ``pclk`` may be stopped between APB accesses, but it must
+run while either reset is low. Every register samples on the rising edge. A valid/ready
 transfer happens in a cycle where both valid and ready are high. Once valid is high it stays high, with its data
 unchanged, until the transfer. Reserved input bits are ignored, and reserved output bits are zero.
 
@@ -70,7 +71,8 @@ Bits     Field
 A run is the sequence of visibilities up to and including one with bit 49 or bit 50 set. The run's cell and w-plane
 are those of its first visibility. The cell and plane fields of later visibilities of the run are ignored. Every
 visibility carries its own sample and phase. A subtile is the sequence of runs up to and including the one whose last
-visibility has bit 50 set. A subtile can hold at most 65,535 run pieces (see below).
+visibility has bit 50 set. A subtile can hold at most 65,535 run pieces (see below). Cells may arrive in any order.
+Sorted input only makes runs longer.
 
 Gridding arithmetic
 -------------------
@@ -84,7 +86,7 @@ For a visibility with sample ``s = sr + j si`` and a tap ``k = kr + j ki``, the 
 ``q = (p + 4096) >> 13`` with an arithmetic shift, so q lies in -16,384 to 16,384. The subgrid cell (i, j) of a run
 accumulates q over the run's visibilities in 18-bit signed two's complement.
 
-The dispatcher cuts every run into pieces of at most seven visibilities, and each piece is gridded and flushed as a run
+The dispatcher cuts every run into pieces of seven visibilities, the last piece holding the rest, and each piece is gridded and flushed as a run
 of its own. Seven values of at most 16,384 in magnitude always fit the 18-bit accumulator. (Eight do not: eight
 samples of -32,768 - j32,768 on a tap of -2,048 - j2,048 give 8 x 16,384 = 131,072 in the imaginary part.) A piece has
 the cell, plane and subtile of the run that it was cut from.
@@ -105,9 +107,10 @@ cycles.
 Visibility link
 ---------------
 
-``vis_ready`` falls within four ``clk`` cycles of ``rst_n`` asserting, stays low while ``clk`` logic is in reset and
-until that logic is ready, and is then high whenever the input stage has room. A word taken in the cycles between
-``rst_n`` asserting and ``vis_ready`` falling is lost with the other data in flight. The input stage holds two words. Words are taken in order, and none is lost or repeated. The link stalls
+``vis_ready`` falls within four ``clk`` cycles of ``rst_n`` asserting, stays low while ``clk`` logic is in reset,
+rises within seven ``clk`` cycles after ``rst_n`` rises, and is then high whenever the input stage has room. Words
+taken in the cycles between ``rst_n`` asserting and ``vis_ready`` falling are lost with the other data in flight and
+are not counted in VISCNT. The input stage holds two words. Words are taken in order, and none is lost or repeated. The link stalls
 while no lane can take the word at the head, while the dispatcher is disabled at a run boundary, and while a new
 subtile waits for a free grid buffer. A word can be accepted in the first cycle in which ``vis_ready`` is high after
 reset.
@@ -125,9 +128,9 @@ or active piece uses it. A lane is idle when all eight credits are back and none
    has a free slot, the piece goes to the idle lane instead and starts a fill. Among several idle lanes the
    round-robin order decides, and the slot is chosen as in rule 3. Without this rule, traffic on one plane
    settles on the lanes that were filled first, and a fourth lane is never used.
-3. If no eligible lane holds the plane and the fill bus is idle, the piece goes to an eligible lane with a free slot,
-   in round-robin order, and starts a fill. An empty slot is preferred over one that holds another plane, and slot 0
-   over slot 1.
+3. If no eligible lane holds the plane and the fill bus is idle, the piece goes to the next eligible lane with a
+   free slot in round-robin order, and starts a fill. Within that lane an empty slot is preferred over one that holds
+   another plane, and slot 0 over slot 1.
 4. Otherwise the link stalls, and the choice is made again in the next cycle.
 
 A single round-robin pointer serves every rule. It moves to the lane after the chosen one. Later visibilities of the
@@ -198,7 +201,7 @@ APB
 The bridge is APB4 without ``pprot`` and ``pstrb``, with a 12-bit byte address. Every access is carried to the ``clk``
 domain through a four-phase request and acknowledge, with address and data held stable, and it is completed there.
 ``apb_pready`` is low until the response returns, and high for one ``pclk`` cycle with ``apb_prdata`` and
-``apb_pslverr``. An access takes about four ``pclk`` cycles. ``apb_prdata`` is zero for writes and for refused accesses.
+``apb_pslverr``. The access phase lasts at most six ``pclk`` cycles. ``apb_prdata`` is zero for writes and for refused accesses.
 
 Registers
 ---------
@@ -215,7 +218,7 @@ Address     Name     Bits  Access  Description
 0x010       VISCNT   31:0  RO      visibilities accepted on the link since reset, wrapping
 0x014       RUNCNT   31:0  RO      pieces dispatched since reset, wrapping
 0x018       FILLCNT  31:0  RO      fills started since reset, wrapping
-0x01C       TILECNT  31:0  RO      subtiles drained since reset, wrapping
+0x01C       TILECNT  31:0  RO      subtiles whose last beat has been read from the grid, wrapping
 ==========  =======  ====  ======  ====================================================================
 
 Unlisted bits read as zero and ignore writes. An access to an unlisted address, or a write to a read-only register,
@@ -312,33 +315,46 @@ Resets
 the merge. The plane store SRAMs keep their contents, the slot directory becomes empty, CTRL.enable becomes 0 and all
 counters become 0. Data in flight is lost: visibilities in the input stage or the lanes, partial sums and undrained
 subtiles. ``vis_ready`` and ``drain_valid`` fall within four ``clk`` cycles of ``rst_n`` asserting and stay low
-during the reset. An APB access that has been passed to the ``clk`` domain and not yet answered when ``rst_n``
-falls ends at once with ``apb_pslverr`` high, and may or may not have taken effect. An access that arrives while
-``clk`` logic is in reset waits for the reset to end. The bridge sees the reset end two ``pclk`` edges after
-``rst_n`` rises, and the access then completes normally if that happens within three ``pclk`` cycles of its access
-phase; otherwise it ends with ``apb_pslverr`` high and has no effect. An access that starts after ``rst_n`` has
-risen therefore always completes normally. The APB bridge itself is not reset.
+during the reset. Beats sent before ``drain_valid`` falls are correct, and the subtile that they belong to is cut
+short.
+
+The APB bridge is not reset by ``rst_n``. It sees the reset through a synchronizer, from the second or third ``pclk``
+edge after ``rst_n`` falls until the fourth or fifth ``pclk`` edge after ``rst_n`` rises, and passes no access to the
+``clk`` domain in that time. Outside it, an access is passed at the ``pclk`` edge that starts its access phase, or one
+edge later when its setup phase directly follows the previous access.
+
+An access that has been passed and has not completed when the bridge sees the reset ends at the next ``pclk`` edge
+with ``apb_pslverr`` high, so ``apb_pready`` rises at the third or fourth ``pclk`` edge after ``rst_n`` falls. An
+access that is in flight when ``rst_n`` falls either completes normally before that or ends in this way. In both
+cases it may have taken effect before the reset, and it has no effect after it.
+
+An access that has not been passed when the bridge sees the reset waits for the reset to end. It is passed, and
+completes normally, if the bridge sees the reset end at or before the third ``pclk`` edge after the edge that starts
+its access phase. Otherwise it ends at the fourth such edge with ``apb_pslverr`` high and has no effect. An access
+whose setup phase starts after ``rst_n`` has risen therefore completes normally.
 
 ``presetn`` resets the APB bridge alone. While it is low, ``apb_pready`` is low (it falls at once) and no access is
-taken. An access cut
-off by ``presetn`` may or may not take effect in the ``clk`` domain. No ``clk`` register, the enable included,
-changes because of ``presetn``, and traffic on the visibility and drain links goes on.
+taken. An access cut off by ``presetn`` may or may not take effect in the ``clk`` domain. No ``clk`` register, the
+enable included, changes because of ``presetn``, and traffic on the visibility and drain links goes on.
 
-When both are low, both sets of effects apply.
+When both are low, both sets of effects apply, and an access cut off by them has no effect after ``rst_n`` rises.
 
 ================  =====================  ===============================================================
 Reset             Minimum length         Reason
 ================  =====================  ===============================================================
-rst_n             4 ``clk`` cycles       The synchronizer asserts at once and releases two cycles after
-                                         the pin. The synchronous reset then reaches the top's own
-                                         logic and every partition through three register stages
-                                         (the partitions register it once more), so every part
-                                         leaves reset in the same cycle. Four cycles give every
-                                         register at least four cycles of reset.
+rst_n             3 ``pclk`` cycles      The bridge sees the reset within three ``pclk`` cycles and then
+                                         passes no access. The last access that it passed is therefore
+                                         already high at the ``clk`` side's request synchronizer when
+                                         the registers leave reset, and they ignore a request that is
+                                         high at the release until it has dropped. In ``clk`` the
+                                         reset needs four cycles: the synchronizer releases two cycles
+                                         after the pin and three register stages bring the reset to
+                                         every part, so every register gets at least four cycles of
+                                         reset. Three ``pclk`` cycles are 33 ``clk`` cycles.
 presetn           3 ``pclk`` cycles      The bridge's request must stay low until the ``clk`` side has
                                          seen it and dropped its acknowledge (at most eight ``clk``
-                                         cycles), and the acknowledge synchronizer in ``pclk`` must have
-                                         cleared before the first new request.
+                                         cycles), and the bridge's acknowledge synchronizer must have
+                                         sampled that low before the first new request.
 ================  =====================  ===============================================================
 
 Both resets assert asynchronously, so a pulse shorter than the minimum is still seen, but its effects are not
@@ -348,6 +364,7 @@ completed normally once the logic behind it is ready.
 Test mode
 ---------
 
-With ``test_mode`` high, the reset synchronizers are bypassed and the reset pins drive the logic directly. With
+With ``test_mode`` high, the reset synchronizers are bypassed and the reset pins drive the logic directly. The APB
+bridge still sees ``rst_n`` through its two-flop synchronizer. With
 ``scan_en`` high, every scan register but the synchronizers shifts from its chain input toward its chain output on
 each rising edge of its clock.

@@ -1,9 +1,9 @@
 Tislit-GRD plan
 ===============
 
-Tislit-GRD is one gridder slice of the imaging ASIC. It takes visibilities, already sorted by uv cell, on a
-valid/ready link at its west edge, spreads each one over an 8 x 8 footprint of a 32 x 32 subtile using a w-plane
-kernel, and drains each finished subtile to the FFT from its east edge. The chip carries eight such slices. We build
+Tislit-GRD is one gridder slice of the imaging ASIC. It takes visibilities on a valid/ready link at its west edge,
+spreads each one over an 8 x 8 footprint of a 32 x 32 subtile using a w-plane kernel, and drains each finished
+subtile to the FFT from its east edge. The chip carries eight such slices. We build
 it in ASAP7 for 1.1 GHz at the slow corner, as three levels: a gridding lane that is hardened once and placed four
 times, a merge partition, and the slice top that holds the rest.
 
@@ -64,8 +64,8 @@ Plane store and fills
 
 The eight planes (1,024 taps of 24 bits each) are held in four ``fakeram7_256x256`` SRAMs behind
 ``grd_sram_256x256``, two planes to an SRAM and eight taps to a 256-bit word. A fill reads one word every other cycle
-and sends four taps (96 bits) per cycle on the fill bus, and a plane takes 256 beats. That is the 256-cycle miss
-cost. APB accesses use the SRAM cycles between fill reads, and an APB read does not delay a fill. Plane writes are
+and sends four taps (96 bits) per cycle on the fill bus, and a plane takes 256 beats. A piece that misses therefore
+reaches its first drain beat 259 cycles later than one that hits: the fill's 256 beats and three cycles of latency. APB accesses use the SRAM cycles between fill reads, and an APB read does not delay a fill. Plane writes are
 only accepted while the slice is idle, and a write cannot meet a fill. A piece uses the plane as it was stored when
 the piece was dispatched.
 
@@ -259,7 +259,9 @@ to ``clk``, and clocks only the bridge. There are two modes. In ``func`` both cl
 both run at 100 MHz with ``scan_en`` and ``test_mode`` held at 1.
 
 APB accesses cross to ``clk`` through a four-phase request and acknowledge with the address and data held stable.
-Single status bits cross through ``grd_sync2``. All registers, ``CTRL.enable`` included, live in the ``clk`` domain,
+The request and the acknowledge each cross through a ``grd_sync2``. Its two stages have no reset, so a level that is
+held across a reset is seen as it is, and the register file ignores a request that is already high when it leaves
+reset until the request drops. All registers, ``CTRL.enable`` included, live in the ``clk`` domain,
 and a plane write is accepted or refused there from that domain's enable and idle state. ``presetn`` alone therefore
 does not touch the data path.
 
@@ -291,17 +293,20 @@ Resets
 edges. From there the synchronous reset passes through two register stages in the top to each partition's
 ``rst_n`` pin, and the partition registers it once more. The top's own logic takes it through three stages.
 All parts of the slice therefore leave reset in the same cycle. ``presetn`` has a separate ``grd_reset_sync``
-in the ``pclk`` domain. The minimum length of each reset and what each does alone are given in the interface page,
+in the ``pclk`` domain. The APB bridge catches ``rst_n`` in a ``grd_reset_sync`` of its own in ``pclk``, which holds
+even a short pulse until ``pclk`` has seen it, and its state takes that output only through a ``grd_sync2``, because
+the assertion is asynchronous to ``pclk``. The minimum length of each reset and what each does alone are given in the interface page,
 under Resets.
 
-With ``test_mode`` high the synchronizers are bypassed and the reset pins drive the logic directly, to give scan
-control of reset.
+With ``test_mode`` high the reset synchronizers are bypassed and the reset pins drive the logic directly, to give
+scan control of reset. The bridge's ``grd_sync2`` on ``rst_n`` stays in the path.
 
 Scan
 ~~~~
 
-All flops but those inside the synchronizers are scan flops. The synchronizers' flops stay off the chains because the
-asynchronous-reset cells they need have no scan version in ASAP7. Chains are stitched by location within one level
+All flops but those inside the reset synchronizers and the first stage of each ``grd_sync2`` are scan flops. The
+reset synchronizers stay off the chains because the asynchronous-reset cells they need have no scan version in ASAP7,
+and a chain must not end on a synchronizer's first stage. Chains are stitched by location within one level
 and one clock domain:
 
 ============  =======  =====================  ===========================
@@ -684,7 +689,9 @@ Run               What it drives and checks
 ``reset_clk``     ``rst_n`` alone in mid-traffic, and an access in the first cycle after it ends
 ``reset_apb``     ``presetn`` alone in mid-traffic, and an access in the first cycle after it ends
 ``reset_min``     both resets at their minimum lengths, alone and together, from a random state and in each
-                  cycle of an APB transfer between the clocks
+                  cycle of an APB transfer between the clocks, and CTRL, PADDR and refused PDATA writes cut by
+                  ``rst_n`` at steps of a third of a ``clk`` cycle through the first two ``pclk`` cycles of their
+                  access phase, with CTRL, PADDR and plane 0 tap 0 read back after the reset
 ``workload``      sustained runs of four in subtiles of 64 visibilities, and runs of four on one plane from a
                   cold start, reporting ``vis_per_kcycle`` and writing the activity for power
 ================  =====================================================================================

@@ -1,7 +1,7 @@
 // APB bridge, the only pclk logic. Each access is passed to the clk domain by a four-phase request and
-// acknowledge, with the address, write flag and write data held in registers while the request is high. An access
-// whose request is out when the clk logic enters reset ends at once with an error. One that arrives while the clk
-// logic is in reset waits up to three cycles for it to end, and then ends with an error.
+// acknowledge, with the address, write flag and write data held in registers while the request is high. The bridge
+// sees rst_n two or three edges after it falls. An access whose request is out by then ends with an error at the next
+// edge, and one that arrives while the clk logic is in reset waits up to three cycles for it to end.
 module grd_apb_bridge (
   input             pclk,
   input             presetn,
@@ -30,7 +30,7 @@ module grd_apb_bridge (
 
   // Resets in pclk
   wire bridge_rst_n;
-  wire core_ready;
+  wire core_reset_n;
 
   grd_reset_sync u_bridge_reset (
     .clk         (pclk),
@@ -43,7 +43,17 @@ module grd_apb_bridge (
     .clk         (pclk),
     .reset_in_n  (rst_n),
     .test_mode   (test_mode),
-    .reset_out_n (core_ready)
+    .reset_out_n (core_reset_n)
+  );
+
+  // rst_n asserts asynchronously, so the state below takes it only through a synchronizer. u_core_reset holds
+  // a pulse of any length until pclk has seen it.
+  wire core_ready;
+
+  grd_sync2 u_core_sync (
+    .clk      (pclk),
+    .data_in  (core_reset_n),
+    .data_out (core_ready)
   );
 
   // Acknowledge synchronizer
@@ -51,7 +61,6 @@ module grd_apb_bridge (
 
   grd_sync2 u_acknowledge_sync (
     .clk      (pclk),
-    .rst_n    (bridge_rst_n),
     .data_in  (acknowledge),
     .data_out (acknowledge_seen)
   );

@@ -50,7 +50,6 @@ module grd_regs (
 
   grd_sync2 u_request_sync (
     .clk      (clk),
-    .rst_n    (rst_n),
     .data_in  (request),
     .data_out (request_seen)
   );

@@ -1,7 +1,6 @@
 // Two-flop synchronizer for a single level signal
 module grd_sync2 (
   input  clk,
-  input  rst_n,
   input  data_in,
   output data_out
 );
@@ -9,15 +8,12 @@ module grd_sync2 (
   reg stage1;
   reg stage2;
 
-  // The first stage has no reset and is kept off the scan chains.
-  always @(posedge clk)
+  // Neither stage is reset, so the output is a real sample of the input also in the first cycles after a reset.
+  // The first stage is kept off the scan chains.
+  always @(posedge clk) begin
     stage1 <= data_in;
-
-  always @(posedge clk)
-    if (!rst_n)
-      stage2 <= 1'b0;
-    else
-      stage2 <= stage1;
+    stage2 <= stage1;
+  end
 
   assign data_out = stage2;
 

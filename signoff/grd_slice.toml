@@ -66,7 +66,7 @@ output_ns = [0.0, 3.0]
 [[crossing]]
 scheme = "synchroniser"
 from = ["acknowledge", "request"]
-reason = "four-phase handshake between pclk and clk, each direction through a two-stage grd_sync2"
+reason = "four-phase handshake between pclk and clk, each direction through a two-stage grd_sync2 whose stages have no reset, so that a level held across either reset is seen as it is"
 
 [[crossing]]
 scheme = "qualified"
@@ -82,7 +82,7 @@ reason = "held in clk while acknowledge is high, and taken in pclk only on the s
 scheme = "reset"
 from = ["rst_n"]
 to = ["u_apb_bridge.u_core_reset.stage1", "u_apb_bridge.u_core_reset.stage2", "u_reset_ctrl.u_sync.stage1", "u_reset_ctrl.u_sync.stage2"]
-reason = "asserts at once and releases through grd_reset_sync in clk; the bridge's core side takes its own copy"
+reason = "asserts at once into grd_reset_sync in each clock and releases two edges later; in pclk the bridge's state takes the synchronizer's output only through u_apb_bridge.u_core_sync, a grd_sync2, since the assertion is asynchronous to pclk"
 
 [[crossing]]
 scheme = "reset"

@@ -19,6 +19,7 @@ module grd_slice_tb;
 
   localparam real PCLK_NS = 10.0;
   localparam real PCLK_START_NS = 3.3;
+  localparam real RST_MIN_NS = 3.0 * PCLK_NS;
 
   // Ports
 
@@ -216,14 +217,18 @@ module grd_slice_tb;
   bit judge = 1'b0;
   int rst_age = 0;
   int prst_age = 0;
-  realtime rst_fall_time = -1.0;
+  realtime rst_fall_time = 0.0;
   realtime rst_rise_time = -1.0;
+  realtime prst_rise_time = -1.0;
 
   always @(negedge rst_n)
     rst_fall_time = $realtime;
 
   always @(posedge rst_n)
     rst_rise_time = $realtime;
+
+  always @(posedge presetn)
+    prst_rise_time = $realtime;
 
   always @(posedge clk)
     if (!rst_n)
@@ -450,6 +455,8 @@ module grd_slice_tb;
   // APB master
 
   localparam real EDGE_GUARD_NS = 0.1;
+  localparam real TIME_EPS_NS = 0.01;
+  localparam real NEVER_NS = 1.0e12;
 
   localparam int MET_NONE = 0;
   localparam int MET_EITHER = 1;
@@ -459,6 +466,7 @@ module grd_slice_tb;
 
   bit apb_busy = 1'b0;
   realtime apb_start_time = 0.0;
+  realtime apb_answer_time = 0.0;
   bit apb_cut = 1'b0;
   bit apb_err = 1'b0;
   int apb_met = MET_NONE;
@@ -466,48 +474,60 @@ module grd_slice_tb;
   reg [31:0] apb_data = 32'd0;
   bit apb_now = 1'b0;
 
-  function automatic realtime pclk_phase(input realtime moment);
-    return moment - PCLK_START_NS - PCLK_NS * $floor((moment - PCLK_START_NS) / PCLK_NS);
+  // The count-th pclk rising edge after a moment. A moment within EDGE_GUARD_NS of an edge may be taken on either
+  // side of it, so the earliest or the latest such edge is given.
+  function automatic realtime pclk_edge_after(input realtime moment, input int count, input bit latest);
+    realtime shifted;
+    shifted = moment + (latest ? EDGE_GUARD_NS : -EDGE_GUARD_NS);
+    return PCLK_START_NS + PCLK_NS * ($floor((shifted - PCLK_START_NS) / PCLK_NS) + count);
   endfunction
 
-  function automatic bit near_pclk_edge(input realtime moment);
-    return pclk_phase(moment) < EDGE_GUARD_NS || pclk_phase(moment) > PCLK_NS - EDGE_GUARD_NS;
-  endfunction
-
-  // How an access met rst_n. An access is taken to be passed to the clk side by the first edge of its access phase
-  // at the latest, and a fall before that may find it passed or not. One that arrives in reset waits until the
-  // bridge sees the release on the second pclk edge after it. Events within EDGE_GUARD_NS of a deciding pclk edge
-  // could go either way.
-  function automatic int reset_meeting(input realtime start, input realtime answer);
-    realtime setup_edge;
-    realtime access_start;
-    realtime seen;
-    setup_edge = start + PCLK_NS / 2.0;
-    access_start = start + PCLK_NS;
-    if (rst_rise_time > rst_fall_time && rst_rise_time < start)
-      return MET_NONE;
+  // How an access met rst_n. The bridge sees the fall at the 2nd or 3rd pclk edge after it and the rise at the 4th
+  // or 5th. An access passed before the bridge sees the fall is in flight. One not yet passed then waits, and is
+  // passed if the rise is seen by the 3rd edge after the edge that starts its access phase, else refused at the 4th.
+  // A setup phase straight after the previous access may be passed one edge late. Where these bounds allow both
+  // outcomes the access counts as MET_EITHER.
+  function automatic int reset_meeting(input realtime start, input realtime answer, input bit late);
+    realtime access_edge;
+    realtime fall_first;
+    realtime fall_last;
+    realtime rise_first;
+    realtime rise_last;
+    access_edge = start + PCLK_NS / 2.0;
     if (rst_fall_time > answer + EDGE_GUARD_NS)
       return MET_NONE;
     if (rst_fall_time > answer - EDGE_GUARD_NS)
       return MET_EITHER;
-    if (rst_fall_time > setup_edge + PCLK_NS + EDGE_GUARD_NS)
+    fall_first = pclk_edge_after(rst_fall_time, 2, 1'b0);
+    fall_last = pclk_edge_after(rst_fall_time, 3, 1'b1);
+    rise_first = NEVER_NS;
+    rise_last = NEVER_NS;
+    if (rst_rise_time > rst_fall_time) begin
+      rise_first = pclk_edge_after(rst_rise_time, 4, 1'b0);
+      rise_last = pclk_edge_after(rst_rise_time, 5, 1'b1);
+    end
+    if (rise_last < access_edge - TIME_EPS_NS)
+      return MET_NONE;
+    if (access_edge + (late ? PCLK_NS : 0.0) < fall_first - TIME_EPS_NS)
       return MET_IN_FLIGHT;
-    if (rst_fall_time > setup_edge - EDGE_GUARD_NS)
+    if (access_edge < fall_last + TIME_EPS_NS)
       return MET_EITHER;
-    if (rst_rise_time < rst_fall_time || rst_rise_time > answer)
+    if (rise_last < access_edge + 3.0 * PCLK_NS + TIME_EPS_NS)
+      return MET_WAIT_DONE;
+    if (rise_first > access_edge + 3.0 * PCLK_NS + TIME_EPS_NS)
       return MET_WAIT_REFUSED;
-    if (near_pclk_edge(rst_rise_time))
-      return MET_EITHER;
-    seen = rst_rise_time - pclk_phase(rst_rise_time) + 2.0 * PCLK_NS;
-    return seen < access_start + 3.0 * PCLK_NS ? MET_WAIT_DONE : MET_WAIT_REFUSED;
+    return MET_EITHER;
   endfunction
 
   // One access. A presetn during it cuts it off, as a master in the same reset would.
   task automatic apb(input bit write, input bit [11:0] address, input bit [31:0] value);
     int waited;
-    realtime answer_time;
+    bit late;
+    realtime access_edge;
+    realtime fall_answer;
     if (!apb_now)
       @(negedge pclk);
+    late = apb_now;
     apb_now = 1'b0;
     apb_busy = 1'b1;
     apb_cut = 1'b0;
@@ -536,24 +556,38 @@ module grd_slice_tb;
     apb_err = apb_pslverr;
     apb_met = MET_NONE;
     if (!apb_cut) begin
-      answer_time = $realtime - PCLK_NS / 2.0;
-      apb_met = reset_meeting(apb_start_time, answer_time);
+      apb_answer_time = $realtime - PCLK_NS / 2.0;
+      access_edge = apb_start_time + PCLK_NS / 2.0;
+      apb_met = reset_meeting(apb_start_time, apb_answer_time, late);
+
+      // An error before the bridge can have seen rst_n is the register file's own, and the caller judges it.
+      fall_answer = pclk_edge_after(rst_fall_time, 3, 1'b0);
+      if (apb_met == MET_IN_FLIGHT && apb_err && apb_answer_time < fall_answer - TIME_EPS_NS)
+        apb_met = MET_NONE;
       met_count[apb_met]++;
       case (apb_met)
         MET_IN_FLIGHT: begin
-          if (!apb_err)
-            fail($sformatf("APB access to 0x%03x in flight when rst_n fell ended without pslverr", address));
-          else if (answer_time > rst_fall_time + PCLK_NS + EDGE_GUARD_NS)
-            fail($sformatf("APB access to 0x%03x ended %.1f ns after rst_n fell", address,
-                           answer_time - rst_fall_time));
+          if (apb_answer_time > pclk_edge_after(rst_fall_time, 4, 1'b1) + TIME_EPS_NS)
+            fail($sformatf("APB access to 0x%03x in flight when rst_n fell ended %.1f ns after the fall", address,
+                           apb_answer_time - rst_fall_time));
+          else if (!apb_err && apb_answer_time > pclk_edge_after(rst_fall_time, 3, 1'b1) + TIME_EPS_NS)
+            fail($sformatf("APB access to 0x%03x in flight when rst_n fell ended without pslverr %.1f ns after it",
+                           address, apb_answer_time - rst_fall_time));
         end
         MET_WAIT_DONE:
           if (apb_err)
             fail($sformatf("APB access to 0x%03x refused although rst_n rose %.1f ns after it started",
                            address, rst_rise_time - apb_start_time));
+          else if (apb_answer_time < pclk_edge_after(rst_rise_time, 5, 1'b0) - TIME_EPS_NS)
+            fail($sformatf("APB access to 0x%03x answered %.1f ns after rst_n rose, before the bridge saw the rise",
+                           address, apb_answer_time - rst_rise_time));
         MET_WAIT_REFUSED:
           if (!apb_err)
             fail($sformatf("APB access to 0x%03x ended without pslverr after waiting out a long rst_n", address));
+          else if (apb_answer_time < access_edge + 4.0 * PCLK_NS - TIME_EPS_NS
+                   || apb_answer_time > access_edge + 4.0 * PCLK_NS + TIME_EPS_NS)
+            fail($sformatf("APB access to 0x%03x refused %.1f ns into its access phase, not at its 4th pclk edge",
+                           address, apb_answer_time - access_edge));
         default:
           ;
       endcase
@@ -626,13 +660,13 @@ module grd_slice_tb;
 
   // Resets
 
-  task automatic power_on(input int clk_length, input int pclk_length);
+  task automatic power_on(input realtime rst_length, input int pclk_length);
     rst_n = 1'b0;
     presetn = 1'b0;
     judge = 1'b0;
     fork
       begin
-        repeat (clk_length) @(posedge clk);
+        #(rst_length);
         @(negedge clk);
         rst_n = 1'b1;
       end
@@ -647,12 +681,12 @@ module grd_slice_tb;
     paddr_shadow = 0;
   endtask
 
-  // rst_n falls just after a clk edge and rises after the given number of edges
-  task automatic pulse_rst(input int length);
+  // rst_n falls just after a clk edge and rises at the first clk falling edge after the given time
+  task automatic pulse_rst(input realtime length);
     @(negedge clk);
     rst_n = 1'b0;
     vis_abort();
-    repeat (length) @(posedge clk);
+    #(length);
     @(negedge clk);
     rst_n = 1'b1;
     paddr_shadow = 0;
@@ -758,7 +792,7 @@ module grd_slice_tb;
 
   task automatic test_directed();
     watchdog_cycles = 300000;
-    power_on(10, 4);
+    power_on(4.0 * PCLK_NS, 4);
     load_group(0);
     apb_write(CTRL, 1);
 
@@ -851,7 +885,7 @@ module grd_slice_tb;
 
   task automatic test_random();
     watchdog_cycles = 250000;
-    power_on(10, 4);
+    power_on(4.0 * PCLK_NS, 4);
     load_group(0);
     apb_write(CTRL, 1);
     count_segment(0);
@@ -862,7 +896,7 @@ module grd_slice_tb;
 
   task automatic test_backpressure();
     watchdog_cycles = 150000;
-    power_on(10, 4);
+    power_on(4.0 * PCLK_NS, 4);
     load_group(0);
     apb_write(CTRL, 1);
     vis_gap = 35;
@@ -897,7 +931,7 @@ module grd_slice_tb;
     int refused;
     int accepted;
     watchdog_cycles = 600000;
-    power_on(10, 4);
+    power_on(4.0 * PCLK_NS, 4);
 
     // reset values
     apb_expect(CTRL, 0);
@@ -1062,7 +1096,7 @@ module grd_slice_tb;
   task automatic test_reset_clk();
     bit [31:0] value;
     watchdog_cycles = 200000;
-    power_on(10, 4);
+    power_on(4.0 * PCLK_NS, 4);
     load_group(0);
     apb_write(CTRL, 1);
     send_segment(0);
@@ -1128,7 +1162,7 @@ module grd_slice_tb;
   task automatic test_reset_apb();
     bit [31:0] value;
     watchdog_cycles = 200000;
-    power_on(10, 4);
+    power_on(4.0 * PCLK_NS, 4);
     load_group(0);
     apb_write(CTRL, 1);
     count_segment(0);
@@ -1193,19 +1227,21 @@ module grd_slice_tb;
     bit [31:0] word;
     bit [31:0] previous;
     bit refused;
+    bit cut;
     bit landed_ok;
     int met;
+    realtime start;
     watchdog_cycles = 400000;
 
     // power-on at the minimum lengths, together
-    power_on(4, 3);
+    power_on(RST_MIN_NS, 3);
     load_group(0);
     apb_write(CTRL, 1);
 
     // rst_n alone after traffic
     send_segment(0);
     wait_accepted(0, seg_len[0] / 2);
-    pulse_rst(4);
+    pulse_rst(RST_MIN_NS);
     probe_after_reset();
 
     // presetn alone in mid-traffic; nothing is lost
@@ -1222,41 +1258,46 @@ module grd_slice_tb;
     send_segment(1);
     wait_drained(20000);
 
-    // both together in mid-traffic
+    // Both together in mid-traffic. The first access goes out at the release only if presetn rose last, since
+    // rst_n rises off the pclk grid.
     send_segment(0);
     wait_accepted(0, seg_len[0] / 2);
     fork
-      pulse_rst(4);
+      pulse_rst(RST_MIN_NS);
       pulse_prst(3);
     join
-    apb_now = 1'b1;
+    apb_now = prst_rise_time >= rst_rise_time;
     probe_after_reset();
 
-    // rst_n landing in each clk cycle of a PADDR write
-    for (int k = 0; k < 60; k++) begin
+    // rst_n landing in each clk cycle from 60 ns before a PADDR write's setup phase to 54 ns after it
+    met_count = '{0, 0, 0, 0, 0};
+    for (int k = 0; k < 126; k++) begin
       word = 32'h100 + k;
+      @(negedge pclk);
       fork
         begin
-          apb(1'b1, PADDR, word);
+          repeat (5) @(negedge pclk);
+          apb_write(PADDR, word);
           refused = apb_err;
           met = apb_met;
+          start = apb_start_time;
         end
         begin
-          wait (apb_busy);
           repeat (k) @(posedge clk);
-          pulse_rst(4);
+          pulse_rst(RST_MIN_NS);
         end
       join
       apb_expect(CTRL, 0);
 
-      // a write answered before the reset is cleared by it, and one that waited out the reset lands after it
+      // A write that ended with pslverr, or was answered before the bridge saw the reset, leaves nothing after it.
+      // One that waited out the reset lands, and one answered before rst_n fell is cleared.
       apb_read(PADDR, value);
-      if (refused)
-        landed_ok = value == 0 || (value == word && met != MET_WAIT_REFUSED);
-      else if (met == MET_NONE)
+      if (refused || met == MET_IN_FLIGHT)
         landed_ok = value == 0;
       else if (met == MET_WAIT_DONE)
         landed_ok = value == word;
+      else if (met == MET_NONE)
+        landed_ok = value == (rst_fall_time > start ? 0 : word);
       else
         landed_ok = value == 0 || value == word;
       if (!landed_ok)
@@ -1268,29 +1309,44 @@ module grd_slice_tb;
       if (k % 10 == 9)
         probe_after_reset();
     end
+    report_meetings();
+    if (met_count[MET_IN_FLIGHT] == 0 || met_count[MET_WAIT_DONE] == 0)
+      fail("the rst_n sweep did not reach both an access in flight and one that waited");
 
     // presetn landing in each pclk cycle of a PADDR write, alone and then with rst_n
     apb_write(CTRL, 1);
     for (int k = 0; k < 10; k++) begin
       word = 32'h200 + k;
       fork
-        apb_write(PADDR, word);
+        begin
+          apb_write(PADDR, word);
+          cut = apb_cut;
+        end
         begin
           wait (apb_busy);
           repeat (k % 6) @(posedge pclk);
           if (k >= 6)
             fork
               pulse_prst(3);
-              pulse_rst(4);
+              pulse_rst(RST_MIN_NS);
             join
           else
             pulse_prst(3);
         end
       join
-      apb_now = 1'b1;
+      apb_now = prst_rise_time >= rst_rise_time;
+
+      // a write cut off by presetn alone may or may not land, and one cut off by both leaves nothing after rst_n
       apb_read(PADDR, value);
-      if (value != word && value != previous && !(k >= 6 && value == 0))
-        fail($sformatf("PADDR 0x%03x after a cut write of 0x%03x", value, word));
+      if (k >= 6)
+        landed_ok = value == 0;
+      else if (cut)
+        landed_ok = value == word || value == previous;
+      else
+        landed_ok = value == word;
+      if (!landed_ok)
+        fail($sformatf("PADDR 0x%03x after a write of 0x%03x met %s", value, word,
+                       k >= 6 ? "both resets" : "presetn"));
       previous = word + 32'h400;
       apb_write(PADDR, previous);
       apb_expect(PADDR, previous);
@@ -1303,9 +1359,103 @@ module grd_slice_tb;
       end
     end
 
-    report_meetings();
-    if (met_count[MET_IN_FLIGHT] == 0 || met_count[MET_WAIT_DONE] == 0)
-      fail("the rst_n sweep did not reach both an access in flight and one that waited");
+    cut_writes();
+  endtask
+
+  // Writes cut by a minimum-length rst_n that falls at steps of a third of a clk period through the first two pclk
+  // cycles of the access phase, so the first few ns after each pclk edge are hit. A cut write may act before the
+  // reset, which clears CTRL and PADDR, but never after it. The PDATA write is refused because dispatching is on,
+  // so neither its own tap nor plane 0 tap 0, where PADDR points after the reset, may change.
+  localparam bit [23:0] KEPT_TAP = 24'hA53C96;
+
+  task automatic cut_writes();
+    bit [11:0] address;
+    bit [31:0] word;
+    bit [31:0] value;
+    bit [31:0] target;
+    bit [31:0] target_tap;
+    string cut;
+    realtime step;
+    realtime offset;
+    int steps;
+    int in_flight_before;
+    step = period_ns / 3.0;
+    steps = int'($floor(2.0 * PCLK_NS / step));
+    in_flight_before = met_count[MET_IN_FLIGHT];
+
+    // known tap, loaded while disabled
+    apb_write(CTRL, 0);
+    wait_idle(20);
+    apb_write(PADDR, 0);
+    apb_write(PDATA, KEPT_TAP);
+
+    for (int kind = 0; kind < 3; kind++)
+      for (int n = 0; n < steps; n++) begin
+        offset = 0.05 + step * n;
+        case (kind)
+          0: begin
+            address = CTRL;
+            word = 1;
+            cut = "CTRL write of 1";
+          end
+          1: begin
+            address = PADDR;
+            word = 32'h155 + n;
+            cut = $sformatf("PADDR write of 0x%03x", word);
+          end
+          default: begin
+            target = 32'h0AA + n;
+            apb_write(CTRL, 1);
+            apb_write(PADDR, target);
+            apb_read(PDATA, target_tap);
+            apb_write(PADDR, target);
+            address = PDATA;
+            word = 32'h5A0000 + n;
+            cut = $sformatf("refused PDATA write of 0x%06x at PADDR 0x%03x", word, target);
+          end
+        endcase
+        cut = $sformatf("%s cut by rst_n %.2f ns into its access phase", cut, offset);
+
+        // rst_n falls offset ns after the pclk edge that starts the access phase
+        fork
+          apb(1'b1, address, word);
+          begin
+            wait (apb_busy);
+            #(PCLK_NS / 2.0 + offset);
+            rst_n = 1'b0;
+            #(RST_MIN_NS);
+            rst_n = 1'b1;
+          end
+        join
+
+        // The registers never refuse these CTRL and PADDR writes, so a pslverr can only come from the reset.
+        if (kind < 2 && apb_err && !apb_excused())
+          fail($sformatf("%s ended with pslverr %.1f ns after the fall, before the bridge can see the reset", cut,
+                         apb_answer_time - rst_fall_time));
+        if (kind == 2 && !apb_err)
+          fail($sformatf("%s ended without pslverr", cut));
+
+        // reset values, and the tap that PADDR points to after the reset
+        apb_read(CTRL, value);
+        if (value != 0)
+          fail($sformatf("CTRL %0d after a %s", value, cut));
+        apb_read(PADDR, value);
+        if (value != 0)
+          fail($sformatf("PADDR 0x%03x after a %s", value, cut));
+        apb_write(PADDR, 0);
+        apb_read(PDATA, value);
+        if (value != KEPT_TAP)
+          fail($sformatf("plane 0 tap 0 is 0x%06x, not 0x%06x, after a %s", value, KEPT_TAP, cut));
+        if (kind == 2) begin
+          apb_write(PADDR, target);
+          apb_read(PDATA, value);
+          if (value != target_tap)
+            fail($sformatf("tap 0x%03x is 0x%06x, not 0x%06x, after a %s", target, value, target_tap, cut));
+        end
+      end
+    paddr_shadow = -1;
+    $display("%0d writes cut by rst_n at steps of %.3f ns, %0d of them in flight", 3 * steps, step,
+             met_count[MET_IN_FLIGHT] - in_flight_before);
   endtask
 
   // Subtiles of 64 visibilities (16 runs of four), all on one w-plane, from a cold slice
@@ -1317,7 +1467,7 @@ module grd_slice_tb;
     longint first;
     longint last;
     watchdog_cycles = 200000;
-    power_on(10, 4);
+    power_on(4.0 * PCLK_NS, 4);
     load_group(0);
     apb_write(CTRL, 1);
     count_segment(0);
@@ -1327,9 +1477,9 @@ module grd_slice_tb;
     first = accept_cycle[WARMUP];
     last = accept_cycle[WARMUP + WINDOW - 1];
     rate = 1000.0 * WINDOW / real'(last - first + 1);
-    $display("FIGURE vis_per_kcycle %.1f", rate);
-    if (rate < 110.9)
-      fail($sformatf("%.1f visibilities per 1,000 cycles, below 110.9", rate));
+    $display("FIGURE vis_per_kcycle %.2f", rate);
+    if (rate < 111.11)
+      fail($sformatf("%.2f visibilities per 1,000 cycles, below 111.11", rate));
     wait_drained(40000);
     check_counters();
 
@@ -1353,7 +1503,7 @@ module grd_slice_tb;
                      seg_tiles[0]));
       return;
     end
-    power_on(10, 4);
+    power_on(4.0 * PCLK_NS, 4);
     load_group(0);
     apb_write(CTRL, 1);
     count_segment(0);
@@ -1366,11 +1516,11 @@ module grd_slice_tb;
     first = accept_cycle[SUBTILE_WARMUP * size];
     last = accept_cycle[(SUBTILE_WARMUP + SUBTILE_WINDOW) * size];
     rate = 1000.0 * SUBTILE_WINDOW * size / real'(last - first);
-    $display("FIGURE vis_per_kcycle %.1f", rate);
+    $display("FIGURE vis_per_kcycle %.2f", rate);
     $display("%0d visibilities per subtile, %0d cycles per two subtiles", size,
              (last - first) * 2 / SUBTILE_WINDOW);
-    if (required && rate < 110.9)
-      fail($sformatf("%.1f visibilities per 1,000 cycles, below 110.9", rate));
+    if (required && rate < 111.11)
+      fail($sformatf("%.2f visibilities per 1,000 cycles, below 111.11", rate));
     wait_drained(40000);
     check_counters();
     apb_expect(FILLCNT, 4);

@@ -77,7 +77,7 @@ module reset_x_tb;
       presetn = 1'b0;
       fork
         begin
-          repeat (4) @(posedge clk);
+          #30.0;
           @(negedge clk);
           rst_n = 1'b1;
         end
