@@ -125,7 +125,7 @@ Runs named ``directed``, ``random`` and so on are runs of the slice testbench.
        drain's share of the banks, with the flush stations and the worst starting lane, and states that the
        required rate holds from 40 visibilities a subtile (690 cycles per round, 115.9). Shorter subtiles miss it,
        107.8 at 36 and 106.0 at 32, and lifting that would take a change in the merge.
-     - runs ``subtile_40`` (115.9, fails below 110.9) and ``subtile_36`` (107.9, reported only), both from
+     - runs ``subtile_40`` (115.9, fails below 111.11) and ``subtile_36`` (107.9, reported only), both from
        ``tb/run_subtiles.sh``
    * - R15
      - The first full pass routed every flush bus over the lanes in one piece. The global router halves M6 over

@@ -148,8 +148,8 @@ which leaves at least nine cycles of margin. A deeper pipeline than 14 would add
 Throughput
 ----------
 
-The customer's rate, with runs of four and no plane misses, is 16 visibilities per 144 cycles, which is 111 per 1,000
-cycles or 122 M/s at 1.1 GHz. The sustained workload must report at least that figure.
+The customer's rate, with runs of four and no plane misses, is 16 visibilities per 144 cycles, which is 111.11 per
+1,000 cycles, about 122 M/s at 1.1 GHz. The sustained workload must report at least that figure.
 
 With the flush hidden behind the next piece, a lane spends 4 x 32 = 128 cycles on a piece of four visibilities. Four
 lanes in parallel take 16 visibilities per 128 cycles:
@@ -158,7 +158,7 @@ lanes in parallel take 16 visibilities per 128 cycles:
 Figure                                  Planned               Required
 ======================================  ====================  ===================
 lane cycles per piece of four           128                   144
-visibilities per 1,000 cycles           125                   111
+visibilities per 1,000 cycles           125                   111.11
 visibilities per second at 1.1 GHz      137 M                 122 M
 ======================================  ====================  ===================
 
@@ -206,7 +206,7 @@ worst case over s. For m up to 2 the m + 1 lanes can all avoid ``u_lane3`` (from
 e = m + 1. For m = 3 they are all four lanes whatever s is, and e = 3.
 
 The lanes need 2 x 128P / 4 = 64P cycles for the same two subtiles, and the longer of the two sets the rate of
-2V visibilities per round. The required rate allows 2V x 1,000 / 110.9 = 18.03V cycles.
+2V visibilities per round. The required rate allows 2V x 144 / 16 = 18V cycles.
 
 ======  ======  =======  =========  ================  ===========================
 V       Pieces  Round R  Lanes 64P  Per 1,000 cycles  Measured
@@ -217,10 +217,10 @@ V       Pieces  Round R  Lanes 64P  Per 1,000 cycles  Measured
 64      16      860      1,024      125.0             125.0, run ``workload``
 ======  ======  =======  =========  ================  ===========================
 
-The required rate therefore holds from 40 visibilities a subtile, ten runs of four, with 31 cycles to spare in the
-721 allowed. At 40 the two buffers start two lanes apart, and one of them always starts on ``u_lane0`` or ``u_lane1``
-and reaches the worst case, which the run confirms at 690 cycles a round. At 36 the worst round is 19 cycles longer
-than the 649 allowed. Nine pieces move s on by one lane with every subtile, and a round whose last piece is on
+The required rate therefore holds from 40 visibilities a subtile, ten runs of four, with 30 cycles to spare in the
+720 allowed. At 40 the two buffers start two lanes apart, and one of them always starts on ``u_lane0`` or ``u_lane1``
+and reaches the worst case, which the run confirms at 690 cycles a round. At 36 the worst round is 20 cycles longer
+than the 648 allowed. Nine pieces move s on by one lane with every subtile, and a round whose last piece is on
 ``u_lane3`` takes 666 cycles. The run averages 667 cycles a round, which gives 107.9. Above 40 the round grows by 128
 cycles for four more pieces, while the allowance grows by 288, and from 48 visibilities the lanes set the rate at the
 planned 125 per 1,000 cycles. Below eight pieces the lanes run dry during the drain and fewer flushes fall into it,

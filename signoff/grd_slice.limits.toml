@@ -72,7 +72,7 @@ macro_mw.fakeram7_256x256 = 6.0
 
 [[goal]]
 figure = "bench_vis_per_kcycle"
-min = 110.9
+min = 111.11
 
 # Strip of 135 um height, its length set by the partitions' outlines (710.208 um at RTL freeze), with 1%
 [[goal]]

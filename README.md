@@ -1,6 +1,6 @@
 # Tislit-GRD
 
-Tislit-GRD is the visibility gridder slice of a radio-telescope imaging ASIC. Sorted visibilities arrive on a
+Tislit-GRD is the visibility gridder slice of a radio-telescope imaging ASIC. Visibilities arrive on a
 64-bit valid/ready link at the west edge, four gridding lanes spread each one over an 8 x 8 footprint of a 32 x 32
 subtile with a w-plane kernel, and a merge partition adds the lanes' subgrids into a double-buffered grid and drains
 each finished subtile east to the FFT at 512 bits per cycle. The slice is built in ASAP7 for 1.1 GHz as three levels:
@@ -49,7 +49,7 @@ table of runs. Power and IR rest on the SRAMs' typical-only Liberty and are esti
 | Slice global route without overflow | 0 at the flow's adjustment | 0, and 0 route violations; with M6 whole the global route takes 13 s instead of 5 min 45 s | release-1.1e, m6-supply |
 | Slew on the crossings at the route stage's own extraction | <= 288 ps (90% of 320) | no crossing repeater over 288 ps (12 pins over, worst 312.6 ps, all read-word logic beside the plane store; none over 320); release-1.1b: 23 pins over, worst 539.6 ps | release-1.1d, m6-supply, release-1.1b |
 | Bus segments and port budgets (flat timing, four placements), with 30 ps of setup and 8 ps of hold margin | every segment and budget line | every segment meets (setup worst +202.9 ps, hold worst +26.3 ps) and every budget line holds; **two lines keep 7.0 ps of hold margin** (the lane's scan inputs at `u_lane2`, FF and SS), the rest keep the margins (merge `drain_ready` setup exactly 30.0 ps) | release-1.1e |
-| Throughput, runs of four, no misses | >= 110.9 per 1,000 cycles | 125.0 (bench workload); 115.9 at 40 visibilities a subtile, the smallest that meets it (107.9 at 36) | sign-off bench, `tb/run_subtiles.sh` |
+| Throughput, runs of four, no misses | >= 111.11 per 1,000 cycles (16 per 144) | 125.0 (bench workload); 115.9 at 40 visibilities a subtile, the smallest that meets it (107.9 at 36) | sign-off bench, `tb/run_subtiles.sh` |
 | Visibility port to `u_lane3` input register | <= 4 cycles | 3 on RTL; 3 on the final gate netlists | own tests (release-1.1e) |
 | `u_lane0` flush output to merge input | <= 3 cycles | 3 on RTL; 3 over 312 rows on the final gate netlists | own tests (release-1.1e) |
 | No control output unknown after reset | none | none on RTL; none in 300 cycles on the final gate netlists | own tests (release-1.1e) |
