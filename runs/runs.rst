@@ -147,6 +147,16 @@ release-1.1e        8f686ca     grd_slice    clock tree    +34.7      0         
 release-1.1e        8f686ca     grd_slice    global route  +15.5      0           +20.0      0         0      75,876
 release-1.1e        8f686ca     grd_slice    ECO, final    +46.1      0           +19.2      0         0      75,880
 release-1.1e        8f686ca     grd_slice    sign-off      +46.1      0           +19.2      n/a       0      75,880
+release-1.2a        efc9ca4     grd_lane     placement     +18.0      0           +14.8      0         n/a    6,108
+release-1.2a        efc9ca4     grd_lane     ECO, final    +24.2      0           +8.7       0         0      6,618
+release-1.2a        efc9ca4     grd_lane     sign-off      +24.2      0           +8.7       n/a       0      6,618
+release-1.2a        efc9ca4     grd_merge    placement     -53.2      -2.082      +15.7      0         n/a    9,436
+release-1.2a        efc9ca4     grd_merge    ECO, final    +8.4       0           +7.2       0         0      9,946
+release-1.2a        efc9ca4     grd_merge    sign-off      +8.4       0           +7.2       n/a       0      9,946
+release-1.2a        efc9ca4     grd_slice    placement     +41.8      0           +29.4      n/a       n/a    75,132
+release-1.2a        efc9ca4     grd_slice    clock tree    +20.5      0           +19.9      n/a       n/a    75,882
+release-1.2a        efc9ca4     grd_slice    ECO, final    +38.6      0           +19.9      0         0      75,886
+release-1.2a        efc9ca4     grd_slice    sign-off      +38.6      0           +18.1      n/a       0      75,886
 scan-repair         fb93de0     grd_slice    clock tree    +34.7      0           +2.4       n/a       n/a    75,872
 scan-repair         fb93de0     grd_slice    global route  +15.5      0           +20.0      0         0      75,876
 scan-repair         fb93de0     grd_slice    ECO, final    +42.6      0           +19.1      0         0      75,881
@@ -177,7 +187,7 @@ routing, electrical, slack and clocks only. The rederive line at cf904c4 is a wh
 layout (SIGNOFF OPEN on the two pending slew pins; DRC on the check's 202 sampled windows). The other rederive
 lines are both partitions and the slice built again at cf904c4 on the re-derived budgets; their sign-off lines are
 whole recorded runs (SIGNOFF PASS at each level).
-The release-1.1e lines are the fifth clean build of release 1.1, at 8f686ca, the first with SIGNOFF PASS at all three levels (release-1.1.rst). The scan-repair lines are a scratch build of the slice from release-1.1e's placement and partitions with fb93de0's repair constraints; its sign-off line is a whole run that failed only levels and record for the partition runs missing from its folder (release-1.1.rst). The release-1.1b lines are the second clean build of release 1.1, at 051f58a (release-1.1.rst); the slice stopped in its ECO stage's second round, and its ECO line is the first round judged on its own extraction. The m6-supply lines are a scratch build of the slice from release-1.1b's partitions and inputs with 985a3ac's flow scripts, the slice obstructing M5 over the lanes (m6-supply.rst). The eco-rounds lines are ECO stages run from release-1.1b's route database (a) and from m6-supply's (b, d), judged on their own extraction (eco-rounds.rst); a stopped after its first round by its progress rule. The release-1.1c lines are the third clean build of release 1.1, at 985a3ac, stopped after the lane's ECO stage failed by its progress rule. The crossings-a and crossings-b lines are scratch builds of the slice from release 1.1's partitions, clock tree (crossings-a) and placement (crossings-b), with main's flow scripts between 90878a6 and 051f58a (crossings.rst). The release-1.1 lines are the clean build of 328a367 (release-1.1.rst); the merge's sign-off hold is the shift
+The release-1.2a lines are the clean build of efc9ca4, with the APB bridge's reset mend: SIGNOFF PASS at all three levels, every own check but the flat margins (release-1.2.rst). The release-1.1e lines are the fifth clean build of release 1.1, at 8f686ca, the first with SIGNOFF PASS at all three levels (release-1.1.rst). The scan-repair lines are a scratch build of the slice from release-1.1e's placement and partitions with fb93de0's repair constraints; its sign-off line is a whole run that failed only levels and record for the partition runs missing from its folder (release-1.1.rst). The release-1.1b lines are the second clean build of release 1.1, at 051f58a (release-1.1.rst); the slice stopped in its ECO stage's second round, and its ECO line is the first round judged on its own extraction. The m6-supply lines are a scratch build of the slice from release-1.1b's partitions and inputs with 985a3ac's flow scripts, the slice obstructing M5 over the lanes (m6-supply.rst). The eco-rounds lines are ECO stages run from release-1.1b's route database (a) and from m6-supply's (b, d), judged on their own extraction (eco-rounds.rst); a stopped after its first round by its progress rule. The release-1.1c lines are the third clean build of release 1.1, at 985a3ac, stopped after the lane's ECO stage failed by its progress rule. The crossings-a and crossings-b lines are scratch builds of the slice from release 1.1's partitions, clock tree (crossings-a) and placement (crossings-b), with main's flow scripts between 90878a6 and 051f58a (crossings.rst). The release-1.1 lines are the clean build of 328a367 (release-1.1.rst); the merge's sign-off hold is the shift
 mode's at FF, where it failed.
 The merge's lines at b160a45 were built again at 239722d (its ECO stage reran for the changed script) with the same
 figures.
